@@ -1,0 +1,284 @@
+Enza-VOX specification
+======================
+
+Enza-VOX is the coincidence voxelizer of an airborne Geiger-mode lidar
+processor. Two projection lanes map each detection to a voxel of a
+512 x 512 x 64 grid, an update file merges hits on the same voxel, and eight
+bank units count hits per voxel in a hash table held in eight two-port SRAMs.
+After a programmed number of frames a sweep reads and clears the table and
+emits every voxel whose count reaches the threshold of its height layer.
+
+The block is one flat hard macro in IHP SG13G2, closed at 117.5 MHz at the
+slow corner. What is seen at the ports and registers is specified in the
+interface note (Enza-VOX interface), which this document does not repeat.
+The source of both is the Enza-VOX requirements, and the architecture plan
+fixes the names used here.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   det_* -> intake D0 -> lane 0 L1..L5 -+-> update file U -> router R1,R2 -> bank 0..7 B0..B2 -> SRAM 0..7
+                      -> lane 1 L1..L5 -+                                                           |
+   geo_* -> geometry (active and shadow sets)                     sweep S0..S4 <- bank read ports <-+
+   cfg_* -> bridge (cfg_clk | clk) -> registers, thresholds       sweep -> output FIFO -> vox_*
+
+Every unit is one module under ``rtl/`` with the prefix ``vox_``.
+
+============================ ==========================================================
+module                       function
+============================ ==========================================================
+``enza_vox``                 top level, reset synchronizers, scan ports
+``vox_det_intake``           two-entry skid buffer at the west pins, registered
+                             ``det_ready``, frame-start handling and geometry swap
+``vox_geometry``             twelve-word loader, active and shadow sets
+``vox_lane`` (two)           ray, range product, origin, grid test, key, slot and bank
+``vox_update_file``          ``UPDATE_ENTRIES`` entries in flops, two search ports,
+                             four write ports, two drain ports, per-bank credits
+``vox_drain_router``         carries up to two drained updates a cycle to the banks
+``vox_bank`` (eight)         input queue, read, compare with forwarding, increment,
+                             linear probe, write; sweep read and clear; clear after reset
+``vox_sweep``                frame and window counters, sweep sequencer, threshold
+                             compare, output FIFO
+``vox_regs``                 register file and the 64-entry threshold table
+``vox_cfg_bridge``           request/acknowledge crossing between ``cfg_clk`` and ``clk``
+``vox_sram_2p``              wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+``vox_clock_gate``           wrapper of ``sg13g2_slgcp_1``
+``vox_sync``                 two-flop synchronizer
+``vox_reset_sync``           reset synchronizer, bypassed by ``test_mode``
+============================ ==========================================================
+
+Pipeline
+--------
+
+Intake and lanes
+~~~~~~~~~~~~~~~~
+
+``det_data`` and ``det_valid`` go straight into flops, since the readout
+aggregator leaves only 2.76 ns of the cycle (see Timing budgets). The skid
+buffer has two entries, which covers the registered ``det_ready``. D0 also
+tags each detection with the index of the geometry set that projects it, so a
+frame swap never changes the geometry of a detection in flight.
+
+The lanes have five stages:
+
+===== ===================================================================
+stage work
+===== ===================================================================
+L1    ray = boresight + col x col_step + row x row_step (28 bits signed)
+L2    two partial products, range[6:0] x ray and range[13:7] x ray
+L3    their sum, the 42-bit product
+L4    floor to 8 fractional bits (arithmetic shift by 6), add the origin,
+      grid test
+L5    key, slot and bank registered; out-of-grid points dropped and counted
+===== ===================================================================
+
+The ray is exact at 28 bits: the largest magnitude is
+2^19 x (1 + 127 + 31) < 2^27. The product of a 14-bit range and the ray
+needs 42 bits, so neither overflows and no saturation rule is needed.
+
+D0 to L5 stall together on a registered flag from the update file. The flag
+is raised while the free entries still cover every detection in D0 to L5
+(two per stage, twelve at most), so a full file never loses a detection
+(review finding DR-3).
+
+Update file
+~~~~~~~~~~~
+
+The file holds ``UPDATE_ENTRIES`` entries of {valid, key, count}. In one cycle
+each lane's key is compared with every valid entry and with the other lane's
+key. A hit adds to the entry's count, a double hit adds two, and both lanes on
+one new voxel allocate one entry with count two. Misses allocate free entries.
+Counts are 10 bits and saturate at 1,023 (DR-9).
+
+Up to two entries drain a cycle, oldest first, each only against a credit of
+its bank. The file keeps a credit counter per bank, one per place in that
+bank's input queue, debits up to two a cycle and gets one back when the bank
+pops (DR-5). The queue is deep enough to cover the credit round trip (R1, R2
+and the return register), so one bank can still take an update every cycle.
+An entry that is hit in the cycle in which it drains keeps that hit; the rule
+that the RTL follows is given in the model-checking note (Enza-VOX model
+checking).
+
+The search and merge is one cycle (requirements, item 9), because a hit on
+the next beat must see the entry that this beat allocated.
+
+Banks
+~~~~~
+
+Each bank owns one SRAM. Port A reads and port B writes, both on ``clk``.
+A word is ``{valid, tag[11:0], offset[1:0], count[9:0]}`` in bits 24:0, with
+bits 31:25 written as zero. The tag is ``key[23:12]``, and the home word is
+the word address minus the offset, so ``key[11:0] = {bank, home} ^ tag``.
+
+===== =========== ==========================================================
+cycle stage       work
+===== =========== ==========================================================
+n     B0          request (word, tag, delta, probe offset) drives the read
+                  port, which latches at edge n+1
+n+1   B1          the SRAM reads; ``A_DOUT`` is captured at edge n+2 in
+                  flops at the macro's pins
+n+2   B2          compare, forward, increment; drive the write port, which
+                  latches at edge n+3
+===== =========== ==========================================================
+
+A read therefore misses the writes latched at edges n+1 and n+2. Both are
+forwarded to B2 by address, the younger one straight from the previous
+cycle's B2 result (the one-cycle forward of requirement 9, DR-2). A hit needs
+the valid bit, an equal tag and a stored offset equal to the request's probe
+offset, because neighbouring voxels along x share a tag (DR-1). Any other
+occupied word sends the request back into B0 at the next word with offset
+plus one, ahead of new requests. After the fourth word the update is dropped
+and its count added to the probe-drop counter.
+
+The SRAM model of the testbench returns random data for a read that meets a
+write of the same word on the same edge, since the macro has no collision
+logic. Only the forward can give the right count there.
+
+Sweep
+~~~~~
+
+At the frame-start beat that completes the window, or on a forced sweep, the
+intake stops and D0 to L5, the update file, R1, R2 and the banks drain
+(DR-10). The sweep then reads and clears slots 0 to 4,095 in order, one per
+cycle while the output FIFO has room for every read in flight. The read data
+of each slot gives the key back from the tag, offset and word address, and the
+voxel is emitted when its count is at least the threshold of its layer. The
+window counter then advances and intake resumes.
+
+Clocks and resets
+-----------------
+
+========== ========= ==========================================================
+clock      period    domain
+========== ========= ==========================================================
+clk        8.51 ns   everything but the bridge's request side
+cfg_clk    20 ns     bridge request side, its synchronizers and reset synchronizer
+========== ========= ==========================================================
+
+The clocks are asynchronous. The only crossing is the register bridge: request
+and acknowledge pass through ``vox_sync`` (two flops), and the address,
+write-enable, write-data and read-data holders are qualified by them. The
+holders have no reset and load only while the handshake is idle, so a reset of
+either domain never makes the other side sample changing data (DR-6). The
+clk side starts an access on the synchronized request's rising edge, and the
+request's low level cancels an access that is still waiting, so a
+configuration reset during the core's table clear cannot leave the
+acknowledge stuck high.
+
+Both resets are asserted asynchronously and released through
+``vox_reset_sync`` in their own domain. In scan (``test_mode`` = 1) the
+synchronizers are bypassed so that the reset pins control the flops directly.
+
+Clock gates (``vox_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
+``scan_en``) stop the geometry sets, the threshold table, the lanes when idle
+and the bank pipelines when idle. The SRAM clocks are never gated.
+
+Modes
+~~~~~
+
+============ ======================================================================
+mode         settings
+============ ======================================================================
+``func``     clk 8.51 ns, cfg_clk 20 ns, ``scan_en`` = 0, ``test_mode`` = 0
+``shift``    both clocks 40 ns, ``scan_en`` = 1, ``test_mode`` = 1, every port 10 ns
+============ ======================================================================
+
+Scan has eight chains: seven in the clk domain and one in the cfg_clk domain,
+stitched by location after global placement. No chain ends on the first
+stage of a synchronizer.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV derate. Port
+delays are set against the mean clock arrival at the registers, so the clock
+tree's insertion delay is not charged to a port budget, and every register on
+a port path must be clocked within 0.5 ns of that mean.
+
+=================================== ==================================
+item                                figure
+=================================== ==================================
+period                              8.51 ns
+setup and hold uncertainty          0.25 ns and 0.05 ns
+detection input to first flop       8.51 - 5.5 - 0.25 = 2.76 ns
+``det_ready`` flop to pin           2.76 ns
+geometry in and out                 8.51 - 3.4 - 0.25 = 4.86 ns
+voxels in and out                   8.51 - 3.8 - 0.25 = 4.46 ns
+register port (cfg_clk)             20 - 10 - 0.25 = 9.75 ns
+SRAM read to capture flop           about 0.7 ns, plus useful skew
+placed-timing bound of the trial    -0.43 ns (5% of the period)
+=================================== ==================================
+
+SRAM read. At the slow corner the macro's clock-to-output is 6.56 to 6.86 ns
+(7.2 ns with the 5% derate). After the 0.25 ns uncertainty and a scan flop's
+0.31 ns setup, about 0.7 ns is left for wire, so the capture flops load every
+cycle with nothing in front of them and are placed at the ``A_DOUT`` pins. The
+SRAM clock pins may be fed from an earlier point of the tree for useful skew
+(about 0.5 ns at the slow corner, less at the fast one).
+
+SRAM hold. The macro's input hold at realistic slews is about 1.0 ns at the
+slow corner and 0.4 ns at the fast one, more than the useful skew covers. Each
+flop-fed SRAM input (about 21 a macro) is planned with a delay cell, and hold
+is repaired at both corners (DR-8).
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1 sized so that standard cells plus
+macros fill 54% of the core, measured as (standard-cell area + macro area) /
+core area. Eight macros of 685.49 x 219.77 um take 1.21 mm2, and about
+0.6 mm2 of cells come with them, so the core is about 3.3 mm2, or about
+2,150 x 1,540 um.
+
+.. code-block:: text
+
+    north (scan)
+    +-----------+----------------+----+----------------+
+    |           | SRAM0  R0      |    | SRAM1  R0      |
+    |           |  bank 0, 2     | sp |  bank 1, 3     |
+    |  lanes    | SRAM2  MX      | in | SRAM3  MX      |
+    W det ->    +---- central band: sweep, thresholds, output FIFO ------+ E vox
+    |  update   | SRAM4  R0      | e  | SRAM5  R0      |
+    |  file     |  bank 4, 6     |    |  bank 5, 7     |
+    |           | SRAM6  MX      |    | SRAM7  MX      |
+    +-----------+----------------+----+----------------+
+    south: geometry, register port, clocks, resets (clk in the middle)
+
+================================== ====================================
+region                             size
+================================== ====================================
+west region (lanes, update file,   550 um wide, full height
+geometry, registers)
+two macro columns                  2 x 685.49 um, 20 um halos
+spine between the columns          150 um
+pair channels (four bank units     150 um high, from the west region to
+each)                              the east edge
+central band                       about 300 um high
+================================== ====================================
+
+The width is 550 + 2 x 685.49 + 150 + 4 x 20 + margins, about 2,150 um. The
+height is 4 x 219.77 + 2 x 150 + 300 + halos, about 1,540 um (DR-7).
+
+- The macros form two columns of two facing pairs. The SRAM pins lie on one
+  horizontal edge, so R0 above and MX below face each other across a pair
+  channel, and each bank unit sits under its own macro's pins.
+- The lanes sit at the west edge, where ``det_data`` arrives with 2.76 ns
+  left. The update file sits just east of them at mid-height in a fence of at
+  most 15% of the core (requirement 9). The drains enter the pair channels at
+  their west ends.
+- The sweep and output FIFO sit at the east end of the central band, with
+  ``vox_*`` on the east edge.
+- Signals use Metal1 to Metal5; over the macros only Metal5 is free. The grid
+  has Metal1 rails, Metal5 straps and TopMetal1 straps, with its pins on
+  TopMetal1, and Metal5 straps across the macros' Metal4 supply pins.
+  TopMetal2 is left to the chip.
+- The static IR drop stays within 3% of each rail.
+
+Sizing
+------
+
+``UPDATE_ENTRIES`` sets the size of the update file, 24 planned and 16 to 32
+accepted. Its final value, the cell count it gives and the sustained rate at
+that size are recorded in the run records.
