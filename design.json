@@ -30,7 +30,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=merge", "+test=probe", "+test=grid", "+test=pressure", "+test=geometry",
+                 "+test=sweep", "+test=window", "+test=core_reset", "+test=cfg_reset", "+test=registers", "+test=corners"]
   },
   "spec": "doc/specification.rst",
   "model": "model/enza_vox_model.py",

@@ -76,9 +76,12 @@ module vox_regs (
 
     assign layer_write = write_done && table_access && (access_addr[5:0] == 6'(layer));
 
+    // The gate also opens during reset. A simulator that starts with the
+    // reset already low sees no reset edge, and the entry would keep its
+    // start value until the first clock through the gate.
     vox_clock_gate u_gate (
       .clk         (clk),
-      .enable      (layer_write),
+      .enable      (layer_write || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (layer_clk)
     );

@@ -1,0 +1,1959 @@
+// Self-checking top-level testbench of enza_vox, driven and checked at the ports only.
+module tb_enza_vox;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL     = 8'h01;
+  localparam logic [7:0] ADDR_STATUS      = 8'h02;
+  localparam logic [7:0] ADDR_FRAMES      = 8'h03;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] ADDR_WINDOW      = 8'h05;
+  localparam logic [7:0] ADDR_GRID_DROPS  = 8'h06;
+  localparam logic [7:0] ADDR_PROBE_DROPS = 8'h07;
+  localparam logic [7:0] ADDR_THRESHOLD   = 8'h40;
+  localparam logic [31:0] ID_VALUE        = 32'h564F5801;
+
+  localparam int CLEAR_CYCLES   = 512;  // ready stays low at least this long after rst_n rises
+  localparam int READY_CYCLES   = 530;  // and rises within this many cycles
+  localparam int SWEEP_STALL    = 4000; // det_ready low this long after a trigger means a sweep ran
+  localparam int CFG_WAIT_LIMIT = 20000;
+  localparam real ACK_GRACE_NS  = 66.0; // an acknowledge already in the cfg_clk synchronizer when rst_n falls
+
+  // DUT
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        cfg_clk = 1'b0;
+  logic        cfg_rst_n = 1'b1;
+  logic        det_valid = 1'b0;
+  logic        det_ready;
+  logic [55:0] det_data = '0;
+  logic        geo_valid = 1'b0;
+  logic        geo_ready;
+  logic [31:0] geo_data = '0;
+  logic        vox_valid;
+  logic        vox_ready = 1'b0;
+  logic [63:0] vox_data;
+  logic        cfg_req = 1'b0;
+  logic        cfg_we = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [7:0]  scan_out;
+
+  enza_vox dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .det_valid (det_valid),
+    .det_ready (det_ready),
+    .det_data  (det_data),
+    .geo_valid (geo_valid),
+    .geo_ready (geo_ready),
+    .geo_data  (geo_data),
+    .vox_valid (vox_valid),
+    .vox_ready (vox_ready),
+    .vox_data  (vox_data),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (8'h00),
+    .scan_out  (scan_out)
+  );
+
+  // CLOCKS
+  real    clk_period_ns = 8.51;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.51;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts 3.137 ns late, so its edges never meet those of clk.
+  initial begin
+    #3.137;
+    forever #10.0 cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ERRORS AND END OF RUN
+  string test_name = "";
+  int    error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 30) $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  always @(posedge clk) if (error_count > 30) finish_run();
+
+  // PACKETS, BEATS AND KEYS
+  typedef logic [11:0][31:0] packet_t;  // index 0 holds word 1
+
+  typedef struct packed {
+    logic [55:0] data;
+    int          window;
+    int          frame;
+  } beat_t;
+
+  localparam logic [27:0] NO_DETECTION = '0;
+
+  // Pure helpers sit in a class because Verilator inlines every module function at each call site,
+  // and the tests then compiled into a model too large to build in minutes.
+  class Grid;
+
+    static function automatic longint packet_field(input packet_t packet, input int index);
+      if (index < 3) return longint'($signed(packet[index][23:0]));
+      return longint'($signed(packet[index][19:0]));
+    endfunction
+
+    // Key of one detection, or -1 when it falls outside the grid
+    static function automatic int project(input packet_t packet, input logic [27:0] slot);
+      longint row = longint'(slot[25:21]);
+      longint col = longint'(slot[20:14]);
+      longint range_bin = longint'(slot[13:0]);
+      longint voxel [3];
+      for (int axis = 0; axis < 3; axis++) begin
+        longint ray;
+        longint position;
+        ray = packet_field(packet, 3 + axis) + col * packet_field(packet, 6 + axis)
+              + row * packet_field(packet, 9 + axis);
+        position = packet_field(packet, axis) + ((range_bin * ray) >>> 6);
+        voxel[axis] = position >>> 8;
+      end
+      if (voxel[0] < 0 || voxel[0] > 511 || voxel[1] < 0 || voxel[1] > 511 || voxel[2] < 0 || voxel[2] > 63)
+        return -1;
+      return int'({voxel[2][5:0], voxel[1][8:0], voxel[0][8:0]});
+    endfunction
+
+    static function automatic int key_of(input int x, input int y, input int z);
+      return (z << 18) | (y << 9) | x;
+    endfunction
+
+    static function automatic int fold(input int key);
+      return (key & 'hfff) ^ ((key >> 12) & 'hfff);
+    endfunction
+
+    static function automatic string voxel_name(input int key);
+      return $sformatf("(%0d,%0d,%0d) key %06h slot %0d", key & 511, (key >> 9) & 511, key >> 18, key, fold(key));
+    endfunction
+
+    static function automatic logic [27:0] detection(input int row, input int col, input int range_bin);
+      return {1'b1, 1'b0, 5'(row), 7'(col), 14'(range_bin)};
+    endfunction
+
+    static function automatic logic [55:0] beat(input logic [27:0] slot0, input logic [27:0] slot1, input bit start);
+      logic [27:0] first;
+      first = slot0;
+      first[26] = start;
+      return {slot1, first};
+    endfunction
+
+    static function automatic logic [27:0] random_detection();
+      return detection($urandom_range(31), $urandom_range(127), $urandom_range(16383));
+    endfunction
+
+    static function automatic packet_t make_packet(input int origin [3], input int boresight [3], input int col_step [3],
+                                                   input int row_step [3]);
+      packet_t packet;
+      for (int axis = 0; axis < 3; axis++) begin
+        packet[axis] = origin[axis];
+        packet[3 + axis] = boresight[axis];
+        packet[6 + axis] = col_step[axis];
+        packet[9 + axis] = row_step[axis];
+      end
+      return packet;
+    endfunction
+
+    // Geometry that maps row and column to one voxel each at range 1: x = x0 + col, y = y0 + row, z = z0
+    static function automatic packet_t box_packet(input int x0, input int y0, input int z0);
+      return make_packet('{x0 * 256 + 128, y0 * 256 + 128, z0 * 256 + 128}, '{0, 0, 0}, '{16384, 0, 0}, '{0, 16384, 0});
+    endfunction
+
+    // Geometry whose voxels spread around an in-grid origin over the whole range scale
+    static function automatic packet_t random_packet();
+      packet_t packet;
+      packet[0] = $urandom_range(64 * 256, 448 * 256);
+      packet[1] = $urandom_range(64 * 256, 448 * 256);
+      packet[2] = $urandom_range(12 * 256, 52 * 256);
+      packet[3] = $urandom_range(0, 400) - 200;
+      packet[4] = $urandom_range(0, 400) - 200;
+      packet[5] = $urandom_range(0, 60) - 30;
+      packet[6] = $urandom_range(0, 4) - 2;
+      packet[7] = $urandom_range(0, 4) - 2;
+      packet[8] = $urandom_range(0, 2) - 1;
+      packet[9] = $urandom_range(0, 8) - 4;
+      packet[10] = $urandom_range(0, 8) - 4;
+      packet[11] = $urandom_range(0, 2) - 1;
+      return packet;
+    endfunction
+
+    // Fill the bits above each field with noise, which the block must ignore
+    static function automatic packet_t dirty_packet(input packet_t packet);
+      for (int i = 0; i < 12; i++) begin
+        if (i < 3) packet[i][31:24] = 8'($urandom);
+        else packet[i][31:20] = 12'($urandom);
+      end
+      return packet;
+    endfunction
+
+    static function automatic logic [27:0] place(input int x0, input int y0, input int z0, input int x, input int y, input int z);
+      if (z != z0 || x < x0 || x > x0 + 127 || y < y0 || y > y0 + 31) return NO_DETECTION;
+      return detection(y - y0, x - x0, 1);
+    endfunction
+
+    static function automatic int key_in_bank(input int x0, input int y0, input int z0, input int bank, input bit same_bank);
+      int key;
+      for (int tries = 0; tries < 10000; tries++) begin
+        key = key_of(x0 + $urandom_range(127), y0 + $urandom_range(31), z0);
+        if (((fold(key) >> 9) == bank) == same_bank) return key;
+      end
+      return -1;
+    endfunction
+
+    // Voxels of a box, in one bank or outside it, each on a home that no key taken so far has,
+    // so that none is ever displaced
+    static function automatic void pick_spread(input int x0, input int y0, input int z0, input int bank, input bit same_bank,
+                                               input int count, ref int taken [$], ref int keys [$]);
+      for (int tries = 0; tries < 20000 && keys.size() < count; tries++) begin
+        int key = key_of(x0 + $urandom_range(127), y0 + $urandom_range(31), z0);
+        int slot = fold(key);
+        bit clear = ((slot >> 9) == bank) == same_bank;
+        foreach (taken[i]) begin
+          int other = fold(taken[i]);
+          if (other == slot) clear = 0;
+        end
+        if (clear) begin
+          taken.push_back(key);
+          keys.push_back(key);
+        end
+      end
+    endfunction
+
+    // Every voxel of a box whose slot lies in [first, first + count)
+    static function automatic void box_voxels_in_slots(input int x0, input int y0, input int z0, input int first,
+                                                       input int count, ref int keys [$]);
+      for (int index = 0; index < 4096; index++) begin
+        int x = x0 + index % 128;
+        int y = y0 + index / 128;
+        int key;
+        int slot;
+        if (x < 0 || x > 511 || y < 0 || y > 511 || z0 < 0 || z0 > 63) continue;
+        key = key_of(x, y, z0);
+        slot = fold(key);
+        if ((slot & 'he00) == (first & 'he00) && ((slot - first) & 'h1ff) < count) keys.push_back(key);
+      end
+    endfunction
+  endclass
+
+  function automatic int project(input packet_t packet, input logic [27:0] slot);
+    return Grid::project(packet, slot);
+  endfunction
+
+  function automatic int key_of(input int x, input int y, input int z);
+    return Grid::key_of(x, y, z);
+  endfunction
+
+  function automatic int fold(input int key);
+    return Grid::fold(key);
+  endfunction
+
+  function automatic string voxel_name(input int key);
+    return Grid::voxel_name(key);
+  endfunction
+
+  function automatic logic [27:0] detection(input int row, input int col, input int range_bin);
+    return Grid::detection(row, col, range_bin);
+  endfunction
+
+  function automatic logic [55:0] beat(input logic [27:0] slot0, input logic [27:0] slot1, input bit start);
+    return Grid::beat(slot0, slot1, start);
+  endfunction
+
+  function automatic logic [27:0] random_detection();
+    return Grid::random_detection();
+  endfunction
+
+  function automatic packet_t box_packet(input int x0, input int y0, input int z0);
+    return Grid::box_packet(x0, y0, z0);
+  endfunction
+
+  function automatic packet_t random_packet();
+    return Grid::random_packet();
+  endfunction
+
+  function automatic packet_t dirty_packet(input packet_t packet);
+    return Grid::dirty_packet(packet);
+  endfunction
+
+  // SCOREBOARD STATE
+  packet_t     packets [$];            // committed since reset, packet k projects frame k
+  packet_t     loading_packet;
+  int          loading_words;
+  beat_t       beats [$];              // taken since reset, discarded beats left out
+  int          beat_keys [$];          // two per projected beat: key, -1 outside the grid, -2 no detection
+  int          beats_projected;
+  logic [63:0] voxels [$];             // emitted since reset
+  int          frame_seq;
+  bit          frame_open;
+  int          frame_count_model;
+  int          frames_model;
+  int          window_model;
+  int          threshold_model [64];
+  int          window_threshold [int]; // window * 64 + layer
+  int          windows_checked;
+  int          voxels_checked;
+  int          eval_beat_index;
+  longint      grid_drops_model;
+  longint      probe_drops_read;
+
+  // activity for the throughput figure
+  longint      detections_taken;
+  longint      first_beat_cycle;
+  longint      last_beat_cycle;
+  longint      sweep_trigger_cycle;
+  longint      sweep_cycles;
+  longint      last_voxel_cycle;
+
+  // sweep state as seen from the ports
+  bit          sweep_pending;
+  bit          long_stall_seen;
+  bit          vox_quiet_required;
+  int          vox_idle_run;
+  int          det_low_run;
+
+  // expected voxels of the workload
+  logic [63:0] expected_voxels [$];
+  bit          compare_expected;
+  int          expected_index;
+  int          reordered_voxels;
+
+  function automatic void model_reset();
+    packets.delete();
+    loading_words = 0;
+    beats.delete();
+    beat_keys.delete();
+    beats_projected = 0;
+    voxels.delete();
+    frame_seq = 0;
+    frame_open = 0;
+    frame_count_model = 0;
+    frames_model = 4;
+    window_model = 0;
+    foreach (threshold_model[z]) threshold_model[z] = 1;
+    window_threshold.delete();
+    windows_checked = 0;
+    voxels_checked = 0;
+    eval_beat_index = 0;
+    grid_drops_model = 0;
+    probe_drops_read = 0;
+    sweep_pending = 0;
+    long_stall_seen = 0;
+    vox_quiet_required = 1;
+    vox_idle_run = 0;
+  endfunction
+
+  function automatic void close_window();
+    for (int z = 0; z < 64; z++) window_threshold[window_model * 64 + z] = threshold_model[z];
+    window_model++;
+    sweep_pending = 1;
+    long_stall_seen = 0;
+    vox_quiet_required = 0;
+    vox_idle_run = 0;
+    sweep_trigger_cycle = cycle;
+  endfunction
+
+  function automatic void take_beat(input logic [55:0] data);
+    int slots;
+    if (sweep_pending && long_stall_seen) begin
+      sweep_pending = 0;
+      if (first_beat_cycle >= 0) sweep_cycles += cycle - sweep_trigger_cycle - 1;
+    end
+
+    if (data[26]) begin
+      if (frame_count_model == 0) frame_count_model = 1;
+      else if (frames_model != 0 && frame_count_model >= frames_model) begin
+        close_window();
+        frame_count_model = 1;
+      end
+      else if (frame_count_model < 65535) frame_count_model++;
+      frame_open = 1;
+      frame_seq++;
+    end
+    else if (!frame_open) return;
+
+    beats.push_back('{data: data, window: window_model, frame: frame_seq - 1});
+    slots = int'(data[27]) + int'(data[55]);
+    detections_taken += slots;
+    if (first_beat_cycle < 0) first_beat_cycle = cycle;
+    last_beat_cycle = cycle;
+  endfunction
+
+  function automatic void take_geometry(input logic [31:0] word);
+    if (packets.size() > frame_seq)
+      fail("geometry word taken while a committed shadow waits for its frame start");
+    loading_packet[loading_words] = word;
+    loading_words++;
+    if (loading_words == 12) begin
+      packets.push_back(loading_packet);
+      loading_words = 0;
+    end
+  endfunction
+
+  function automatic void take_voxel(input logic [63:0] word);
+    int window = int'(word[63:34]);
+    if (window >= window_model)
+      fail($sformatf("voxel %s carries window %0d, but only %0d sweeps were started", voxel_name(int'(word[23:0])), window, window_model));
+    if (voxels.size() != 0 && window < int'(voxels[voxels.size() - 1][63:34]))
+      fail($sformatf("voxel of window %0d emitted after one of window %0d", window, voxels[voxels.size() - 1][63:34]));
+    voxels.push_back(word);
+    last_voxel_cycle = cycle;
+  endfunction
+
+  // DETECTION SOURCE AND MONITOR
+  logic [55:0] det_queue [$];
+  int          det_idle_pct = 0;
+
+  always @(posedge clk) begin
+    if (det_valid && det_ready) begin
+      if (!rst_n) fail("detection beat taken during rst_n");
+      else take_beat(det_data);
+      void'(det_queue.pop_front());
+    end
+
+    if (rst_n && !det_ready) det_low_run++;
+    else det_low_run = 0;
+    if (sweep_pending && det_low_run >= SWEEP_STALL) long_stall_seen = 1;
+
+    if (det_queue.size() == 0) det_valid <= 1'b0;
+    else if ((det_valid && !det_ready) || $urandom_range(99) >= det_idle_pct) begin
+      det_valid <= 1'b1;
+      det_data <= det_queue[0];
+    end
+    else det_valid <= 1'b0;
+  end
+
+  // GEOMETRY SOURCE AND MONITOR
+  logic [31:0] geo_queue [$];
+  int          geo_idle_pct = 0;
+
+  always @(posedge clk) begin
+    if (geo_valid && geo_ready) begin
+      if (!rst_n) fail("geometry word taken during rst_n");
+      else take_geometry(geo_data);
+      void'(geo_queue.pop_front());
+    end
+
+    if (geo_queue.size() == 0) geo_valid <= 1'b0;
+    else if ((geo_valid && !geo_ready) || $urandom_range(99) >= geo_idle_pct) begin
+      geo_valid <= 1'b1;
+      geo_data <= geo_queue[0];
+    end
+    else geo_valid <= 1'b0;
+  end
+
+  // VOXEL SINK AND MONITOR
+  int          vox_ready_pct = 100;
+  bit          vox_hold;
+  logic [63:0] vox_data_held;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (vox_valid) fail("vox_valid high during rst_n");
+      vox_hold = 0;
+    end
+    else begin
+      if (vox_hold && (!vox_valid || vox_data != vox_data_held))
+        fail("vox_valid fell or vox_data changed while vox_ready was low");
+      if (vox_valid && vox_quiet_required) fail("vox_valid outside a sweep");
+      if (vox_valid && vox_ready) take_voxel(vox_data);
+      vox_hold = vox_valid && !vox_ready;
+      vox_data_held = vox_data;
+
+      if (!sweep_pending) begin
+        vox_idle_run = vox_valid ? 0 : vox_idle_run + 1;
+        if (vox_idle_run >= 16) vox_quiet_required = 1;
+      end
+    end
+    vox_ready <= $urandom_range(99) < vox_ready_pct;
+  end
+
+  // RESET AND CLEAR
+  int  since_release = 0;
+  bit  det_ready_seen;
+  bit  geo_ready_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      since_release = 0;
+      det_ready_seen = 0;
+      geo_ready_seen = 0;
+      if (det_ready || geo_ready) fail("det_ready or geo_ready high during rst_n");
+    end
+    else begin
+      if (since_release < 1000000) since_release++;
+      if (since_release <= CLEAR_CYCLES && (det_ready || geo_ready))
+        fail($sformatf("det_ready or geo_ready high %0d cycles after rst_n rose, during the table clear", since_release));
+      if (det_ready) det_ready_seen = 1;
+      if (geo_ready) geo_ready_seen = 1;
+      if (since_release == READY_CYCLES + 1 && !(det_ready_seen && geo_ready_seen))
+        fail($sformatf("det_ready or geo_ready did not rise within %0d cycles of the release of rst_n", READY_CYCLES));
+    end
+  end
+
+  real rst_fall_time = 0.0;
+
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    #0.5;
+    if (det_ready || geo_ready || vox_valid) fail("det_ready, geo_ready or vox_valid did not fall at once with rst_n");
+  end
+
+  // REGISTER PORT MONITOR
+  bit          cfg_ack_q;
+  bit          cfg_req_q;
+  bit          cfg_reading;
+  logic [31:0] cfg_rdata_q;
+  int          cfg_exempt = 0;  // cfg_clk cycles left in which a reset may pull cfg_ack down
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      if (cfg_ack) fail("cfg_ack high during cfg_rst_n");
+    end
+    else begin
+      if (cfg_ack && !cfg_ack_q && !cfg_req_q) fail("cfg_ack rose without a request");
+      if (!cfg_ack && cfg_ack_q && cfg_req_q && cfg_exempt == 0) fail("cfg_ack fell while cfg_req was high");
+      if (cfg_ack && cfg_ack_q && cfg_reading && cfg_rdata != cfg_rdata_q) fail("cfg_rdata changed while cfg_ack was high");
+      if (cfg_ack && !cfg_ack_q && (!rst_n || since_release <= CLEAR_CYCLES) && $realtime > rst_fall_time + ACK_GRACE_NS)
+        fail("register access acknowledged during rst_n or the table clear");
+    end
+    if (cfg_exempt > 0) cfg_exempt--;
+    if (!rst_n || !cfg_rst_n) cfg_exempt = 8;
+    cfg_ack_q = cfg_rst_n && cfg_ack;
+    cfg_req_q = cfg_req;
+    cfg_reading = cfg_req && !cfg_we;
+    cfg_rdata_q = cfg_rdata;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.5;
+    if (cfg_ack) fail("cfg_ack did not fall at once with cfg_rst_n");
+  end
+
+  // REGISTER PORT MASTER
+  // One process runs every access, so the handshake code exists once. Inputs on cfg_* change
+  // 1 ns after the cfg_clk edge because a task called from an initial block cannot make a true
+  // non-blocking assignment in Verilator.
+  bit          cfg_abort = 0;
+  bit          access_write [$];
+  logic [7:0]  access_address [$];
+  logic [31:0] access_data [$];
+  logic [31:0] access_result [int];
+  bit          access_done [int];
+  int          accesses_posted = 0;
+  int          accesses_finished = 0;
+
+  initial begin
+    forever begin
+      bit write;
+      logic [7:0] address;
+      logic [31:0] data;
+      int waited;
+      bit done;
+      logic [31:0] result;
+
+      wait (access_write.size() != 0);
+      write = access_write.pop_front();
+      address = access_address.pop_front();
+      data = access_data.pop_front();
+      done = 0;
+      result = '0;
+      waited = 0;
+      @(posedge cfg_clk);
+      while ((cfg_ack || !cfg_rst_n) && waited <= CFG_WAIT_LIMIT) begin
+        @(posedge cfg_clk);
+        waited++;
+      end
+      if (waited > CFG_WAIT_LIMIT) fail("cfg_ack stayed high after the previous access");
+      else begin
+        #1.0;
+        cfg_req = 1'b1;
+        cfg_we = write;
+        cfg_addr = address;
+        cfg_wdata = data;
+        waited = 0;
+        forever begin
+          @(posedge cfg_clk);
+          if (cfg_abort || cfg_ack || waited > CFG_WAIT_LIMIT) break;
+          waited++;
+        end
+        if (!cfg_abort && !cfg_ack) fail($sformatf("no cfg_ack for the %s of address %02h", write ? "write" : "read", address));
+        done = !cfg_abort && cfg_ack;
+        result = cfg_rdata;
+        #1.0;
+        cfg_req = 1'b0;
+      end
+      access_result[accesses_finished] = result;
+      access_done[accesses_finished] = done;
+      accesses_finished++;
+    end
+  end
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int ticket = accesses_posted;
+    accesses_posted++;
+    access_write.push_back(write);
+    access_address.push_back(address);
+    access_data.push_back(data);
+    wait (accesses_finished > ticket);
+    read_data = access_result[ticket];
+    done = access_done[ticket];
+    access_result.delete(ticket);
+    access_done.delete(ticket);
+  endtask
+
+  function automatic void model_register_write(input logic [7:0] address, input logic [31:0] data);
+    if (address == ADDR_FRAMES) frames_model = int'(data[15:0]);
+    if (address >= ADDR_THRESHOLD && address < ADDR_THRESHOLD + 64) threshold_model[address - ADDR_THRESHOLD] = int'(data[9:0]);
+  endfunction
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    cfg_access(1'b1, address, data, unused, done);
+    if (done) model_register_write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    cfg_access(1'b0, address, '0, data, done);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // SEQUENCE HELPERS
+  int box_x0;
+  int box_y0;
+  int box_z0;
+
+  task automatic clocks(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic send_packet(input packet_t packet);
+    for (int i = 0; i < 12; i++) geo_queue.push_back(packet[i]);
+  endtask
+
+  task automatic send_beat(input logic [27:0] slot0, input logic [27:0] slot1);
+    det_queue.push_back(beat(slot0, slot1, 1'b0));
+  endtask
+
+  task automatic send_idle_beats(input int count);
+    repeat (count) det_queue.push_back(beat(NO_DETECTION, NO_DETECTION, 1'b0));
+  endtask
+
+  // Packet of a box frame; the detections that follow are placed in that box
+  task automatic open_box(input int x0, input int y0, input int z0);
+    send_packet(box_packet(x0, y0, z0));
+    box_x0 = x0;
+    box_y0 = y0;
+    box_z0 = z0;
+  endtask
+
+  task automatic send_start(input logic [27:0] slot0, input logic [27:0] slot1);
+    det_queue.push_back(beat(slot0, slot1, 1'b1));
+  endtask
+
+  task automatic open_frame(input packet_t packet);
+    send_packet(packet);
+    det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+  endtask
+
+  // A voxel outside the box is only counted here and reported at the end, because a call to fail
+  // at every one of these call sites made the generated model too large.
+  int outside_box = 0;
+
+  function automatic logic [27:0] at(input int x, input int y, input int z);
+    logic [27:0] slot = Grid::place(box_x0, box_y0, box_z0, x, y, z);
+    if (!slot[27]) outside_box++;
+    return slot;
+  endfunction
+
+  function automatic logic [27:0] at_key(input int key);
+    return at(key & 511, (key >> 9) & 511, key >> 18);
+  endfunction
+
+  task automatic wait_det_drained(input int limit);
+    int waited = 0;
+    while (det_queue.size() != 0 || det_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d detection beats still waiting after %0d cycles", det_queue.size(), limit));
+        det_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_geo_drained(input int limit);
+    int waited = 0;
+    while (geo_queue.size() != 0 || geo_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d geometry words still waiting after %0d cycles", geo_queue.size(), limit));
+        geo_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_vox_quiet();
+    int quiet = 0;
+    int waited = 0;
+    if (vox_ready_pct == 0) vox_ready_pct = 50;
+    while (quiet < 32) begin
+      @(negedge clk);
+      quiet = vox_valid ? 0 : quiet + 1;
+      if (++waited > 200000) begin
+        fail("vox_valid stayed high");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_vox_valid(input int limit);
+    int waited = 0;
+    while (!vox_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("no voxel within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Both resets, asserted with an edge just after time 0, then the table clear
+  task automatic power_on();
+    #2.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    model_reset();
+    #53.3;
+    cfg_rst_n = 1'b1;
+    #17.9;
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!geo_ready) begin
+      @(negedge clk);
+      if (++waited > READY_CYCLES + 20) begin
+        fail("geo_ready did not rise after the reset");
+        return;
+      end
+    end
+  endtask
+
+  // FORCED SWEEPS AND CHECKPOINTS
+  task automatic force_sweep();
+    close_window();
+    frame_count_model = 0;
+    reg_write(ADDR_CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_sweeps_done();
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      reg_read(ADDR_CONTROL, value);
+      polls++;
+    end while (value[0] && polls < 3000);
+    if (value[0]) fail("CONTROL.FORCE_SWEEP did not clear");
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[0] && polls < 3000);
+    if (value[0]) fail("STATUS.SWEEPING did not clear");
+    reg_expect(ADDR_WINDOW, window_model, "WINDOW after the sweep");
+    sweep_pending = 0;
+    wait_vox_quiet();
+  endtask
+
+  // WINDOW EVALUATION
+  int  eval_hits [int];
+  byte eval_state [int];          // 0 below threshold or unknown, 1 emitted, 2 missing
+  int  eval_at_slot [int][$];
+
+  function automatic void project_beats();
+    while (beats_projected < beats.size() && beats[beats_projected].frame < packets.size()) begin
+      beat_t item = beats[beats_projected];
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [27:0] slot = item.data[28 * lane +: 28];
+        int key = -2;
+        if (slot[27]) begin
+          key = project(packets[item.frame], slot);
+          if (key < 0) grid_drops_model++;
+        end
+        beat_keys.push_back(key);
+      end
+      beats_projected++;
+    end
+  endfunction
+
+  // True when four other voxels of the window can hold the four words from the voxel's home
+  function automatic bit blocked(input int key, input bit any_state);
+    int slot = fold(key);
+    int base = slot & 'he00;
+    int home = slot & 'h1ff;
+    int low [$];
+    int high [$];
+    bit used [$];
+    for (int d = -3; d <= 3; d++) begin
+      int neighbour = base | ((home + d) & 'h1ff);
+      if (eval_at_slot.exists(neighbour))
+        foreach (eval_at_slot[neighbour][i]) begin
+          int other = eval_at_slot[neighbour][i];
+          if (other != key && (any_state || eval_state[other] != 2)) begin
+            low.push_back(d < 0 ? 0 : d);
+            high.push_back(d > 0 ? 3 : d + 3);
+            used.push_back(1'b0);
+          end
+        end
+    end
+    for (int word = 0; word < 4; word++) begin
+      int best = -1;
+      foreach (low[i])
+        if (!used[i] && low[i] <= word && word <= high[i] && (best < 0 || high[i] < high[best])) best = i;
+      if (best < 0) return 0;
+      used[best] = 1'b1;
+    end
+    return 1;
+  endfunction
+
+  function automatic void evaluate_window(input int w, input bit complete, inout longint drop_min, inout longint drop_max);
+    int previous_slot = -1;
+
+    eval_hits.delete();
+    eval_state.delete();
+    eval_at_slot.delete();
+    while (eval_beat_index < beats_projected && beats[eval_beat_index].window <= w) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int key = beat_keys[2 * eval_beat_index + lane];
+        if (key >= 0 && beats[eval_beat_index].window == w) begin
+          if (!eval_hits.exists(key)) begin
+            eval_hits[key] = 0;
+            eval_state[key] = 0;
+            eval_at_slot[fold(key)].push_back(key);
+          end
+          eval_hits[key]++;
+        end
+      end
+      eval_beat_index++;
+    end
+
+    // emitted voxels, in the order they came out
+    while (voxels_checked < voxels.size() && int'(voxels[voxels_checked][63:34]) == w) begin
+      logic [63:0] word = voxels[voxels_checked];
+      int key = int'(word[23:0]);
+      int count = int'(word[33:24]);
+      int slot = fold(key);
+      int chosen = -1;
+      voxels_checked++;
+      if (!eval_hits.exists(key))
+        fail($sformatf("window %0d: voxel %s emitted with count %0d but not hit in the window", w, voxel_name(key), count));
+      else begin
+        int expected = eval_hits[key] > 1023 ? 1023 : eval_hits[key];
+        if (eval_state[key] == 1) fail($sformatf("window %0d: voxel %s emitted twice", w, voxel_name(key)));
+        eval_state[key] = 1;
+        if (count != expected)
+          fail($sformatf("window %0d: voxel %s has count %0d, expected %0d", w, voxel_name(key), count, expected));
+      end
+      if (count < window_threshold[w * 64 + (key >> 18)])
+        fail($sformatf("window %0d: voxel %s emitted with count %0d below its threshold %0d", w, voxel_name(key), count,
+                       window_threshold[w * 64 + (key >> 18)]));
+      for (int j = 0; j < 4; j++) begin
+        int candidate = (slot & 'he00) | ((slot + j) & 'h1ff);
+        if (candidate > previous_slot && (chosen < 0 || candidate < chosen)) chosen = candidate;
+      end
+      if (chosen < 0)
+        fail($sformatf("window %0d: voxel %s cannot sit after slot %0d, so the sweep is out of slot order", w, voxel_name(key), previous_slot));
+      else previous_slot = chosen;
+    end
+    if (!complete) return;
+
+    // voxels that were not emitted
+    foreach (eval_hits[key]) begin
+      int count = eval_hits[key] > 1023 ? 1023 : eval_hits[key];
+      if (eval_state[key] == 0 && count >= window_threshold[w * 64 + (key >> 18)]) eval_state[key] = 2;
+    end
+    foreach (eval_hits[key]) begin
+      if (eval_state[key] == 2) begin
+        if (!blocked(key, 1'b0))
+          fail($sformatf("window %0d: voxel %s with %0d hits is missing, but other voxels cannot fill the four words from its home",
+                         w, voxel_name(key), eval_hits[key]));
+        drop_min += eval_hits[key] > 1023 ? 1023 : eval_hits[key];
+        drop_max += eval_hits[key];
+      end
+      else if (eval_state[key] == 0 && blocked(key, 1'b0)) drop_max += eval_hits[key];
+    end
+
+    if (compare_expected) compare_with_expected(w);
+  endfunction
+
+  function automatic void compare_with_expected(input int w);
+    int expected_count [int];
+    while (expected_index < expected_voxels.size() && int'(expected_voxels[expected_index][63:34]) == w) begin
+      int key = int'(expected_voxels[expected_index][23:0]);
+      if (expected_count.exists(key)) fail($sformatf("expected file lists voxel %s twice in window %0d", voxel_name(key), w));
+      expected_count[key] = int'(expected_voxels[expected_index][33:24]);
+      expected_index++;
+    end
+    foreach (expected_count[key]) begin
+      if (!eval_hits.exists(key) || (eval_hits[key] > 1023 ? 1023 : eval_hits[key]) != expected_count[key])
+        fail($sformatf("window %0d: expected file has voxel %s with count %0d, the testbench projects %0d hits", w,
+                       voxel_name(key), expected_count[key], eval_hits.exists(key) ? eval_hits[key] : 0));
+      else if (eval_state[key] == 2) reordered_voxels++;
+      else if (eval_state[key] != 1)
+        fail($sformatf("window %0d: expected voxel %s is below the testbench's threshold", w, voxel_name(key)));
+    end
+    foreach (eval_state[key])
+      if (eval_state[key] == 1 && !expected_count.exists(key)) begin
+        if (blocked(key, 1'b1)) reordered_voxels++;
+        else fail($sformatf("window %0d: voxel %s was emitted but is not in the expected file", w, voxel_name(key)));
+      end
+  endfunction
+
+  // Window checks run in this one process, so that their code is not copied into every test.
+  // A complete check closes the windows; a partial one checks only the voxels that came out
+  // before a reset cut the sweep short.
+  int     checks_requested = 0;
+  int     checks_done = 0;
+  bit     check_complete;
+  longint check_drop_min;
+  longint check_drop_max;
+
+  initial begin
+    forever begin
+      wait (checks_requested > checks_done);
+      check_drop_min = 0;
+      check_drop_max = 0;
+      project_beats();
+      if (check_complete && beats_projected != beats.size())
+        fail($sformatf("%0d beats have no committed packet", beats.size() - beats_projected));
+      for (int w = windows_checked; w < window_model; w++) evaluate_window(w, check_complete, check_drop_min, check_drop_max);
+      if (check_complete) begin
+        windows_checked = window_model;
+        if (voxels_checked != voxels.size()) fail("voxels left over after the last closed window");
+      end
+      checks_done++;
+    end
+  end
+
+  task automatic check_windows(input bit complete);
+    check_complete = complete;
+    checks_requested++;
+    wait (checks_done == checks_requested);
+  endtask
+
+  // CORE RESET
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    check_windows(1'b0);
+    model_reset();
+    det_queue.delete();
+    geo_queue.delete();
+  endtask
+
+  // TEST HELPERS
+  function automatic int box_key_in_bank(input int bank, input bit same_bank);
+    int key = Grid::key_in_bank(box_x0, box_y0, box_z0, bank, same_bank);
+    if (key < 0) fail("testbench error: no voxel of the wanted bank in the box");
+    return key;
+  endfunction
+
+  function automatic logic [27:0] box_random();
+    return at(box_x0 + $urandom_range(127), box_y0 + $urandom_range(31), box_z0);
+  endfunction
+
+  function automatic int read_hex(input string path, ref logic [63:0] items [$]);
+    int fd;
+    int count = -1;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) > 0) begin
+      logic [63:0] value;
+      int cut = line.len();
+      for (int i = 0; i + 1 < line.len(); i++)
+        if (line[i] == "/" && line[i + 1] == "/") begin
+          cut = i;
+          break;
+        end
+      if (cut == 0) continue;
+      line = line.substr(0, cut - 1);
+      if ($sscanf(line, "%h", value) == 1) begin
+        if (count < 0) count = int'(value);
+        else items.push_back(value);
+      end
+    end
+    $fclose(fd);
+    if (count != items.size()) return -2;
+    return count;
+  endfunction
+
+  // Closes the windows that a sweep already emitted, without forcing another
+  task automatic check_closed_windows(input string label);
+    logic [31:0] value;
+    longint delta;
+    int first = windows_checked;
+    int emitted = voxels_checked;
+
+    check_windows(1'b1);
+
+    reg_expect(ADDR_FRAME_COUNT, frame_count_model, "FRAME_COUNT");
+    reg_expect(ADDR_GRID_DROPS, 32'(grid_drops_model), "GRID_DROPS");
+    reg_read(ADDR_PROBE_DROPS, value);
+    delta = longint'(32'(value - 32'(probe_drops_read)));
+    if (delta < check_drop_min || delta > check_drop_max)
+      fail($sformatf("PROBE_DROPS rose by %0d, expected %0d to %0d", delta, check_drop_min, check_drop_max));
+    probe_drops_read = value;
+    $display("%s: windows %0d to %0d, %0d voxels out, GRID_DROPS %0d, PROBE_DROPS %0d (%0d to %0d new)",
+             label, first, window_model - 1, voxels_checked - emitted, grid_drops_model, value, check_drop_min, check_drop_max);
+  endtask
+
+  // A frame-start beat is taken only once its packet has committed, so the geometry source must be
+  // empty too before a forced sweep can be placed between two beats.
+  task automatic wait_sources_idle();
+    wait_det_drained(100000);
+    wait_geo_drained(100000);
+    clocks(40);
+  endtask
+
+  // Forced sweep of the current window with the sources idle, then every closed window checked
+  task automatic checkpoint(input string label);
+    wait_sources_idle();
+    force_sweep();
+    wait_sweeps_done();
+    check_closed_windows(label);
+  endtask
+
+  // TESTS
+
+  // workload: flight-line files, register set-up, sources always valid, throughput and cycles,
+  // voxels against the expected file and the scoreboard
+  task automatic test_workload();
+    logic [63:0] config_items [$];
+    logic [63:0] geo_items [$];
+    logic [63:0] det_items [$];
+    longint active_cycles;
+    int status [4];
+
+    status[0] = read_hex("tests/cases/flight_line_cfg.hex", config_items);
+    status[1] = read_hex("tests/cases/flight_line_geo.hex", geo_items);
+    status[2] = read_hex("tests/cases/flight_line_det.hex", det_items);
+    status[3] = read_hex("tests/cases/flight_line_expected.hex", expected_voxels);
+    foreach (status[i])
+      if (status[i] < 0) begin
+        fail($sformatf("workload file %0d of 4 cannot be read or its entry count is wrong (%0d)", i + 1, status[i]));
+        return;
+      end
+    if (geo_items.size() % 12 != 0) fail("geometry file does not hold whole packets");
+    $display("workload: %0d register writes, %0d packets, %0d beats, %0d expected voxels",
+             config_items.size(), geo_items.size() / 12, det_items.size(), expected_voxels.size());
+
+    power_on();
+    vox_ready_pct = 100;
+    foreach (config_items[i]) reg_write(config_items[i][39:32], config_items[i][31:0]);
+
+    compare_expected = 1;
+    foreach (geo_items[i]) geo_queue.push_back(geo_items[i][31:0]);
+    foreach (det_items[i]) det_queue.push_back(det_items[i][55:0]);
+    wait_det_drained(det_items.size() * 4 + 50000);
+    checkpoint("workload");
+    if (expected_index != expected_voxels.size())
+      fail($sformatf("%0d expected voxels belong to windows that never closed", expected_voxels.size() - expected_index));
+
+    // Detections taken per cycle from the first beat taken to the last, leaving out every cycle
+    // from a beat that completes a window to the first beat taken after that sweep.
+    active_cycles = last_beat_cycle - first_beat_cycle + 1 - sweep_cycles;
+    $display("workload: %0d detections in %0d cycles outside sweeps", detections_taken, active_cycles);
+    if (reordered_voxels != 0)
+      $display("workload: %0d voxels placed otherwise than in the expected file, each free to move among colliding voxels",
+               reordered_voxels);
+    $display("FIGURE sustained_rate %0.4f", real'(detections_taken) / real'(active_cycles));
+    $display("FIGURE cycles %0d", last_voxel_cycle - first_beat_cycle + 1);
+  endtask
+
+  // merge: back-to-back hits on one voxel in one lane and in both, hits 1 to 8 beats apart with
+  // other banks and with the same bank in between (DR-2), alternating lanes, tag-sharing neighbours
+  // close together, saturation at 1022, 1023, 1024 and 1100 hits while probe storms hold the bank back (DR-9)
+  task automatic test_merge();
+    int p;
+    int q;
+    int s;
+    int v;
+    int x;
+    int bank;
+    int storm [$];
+    int hot [4];
+    int taken [$];
+    int same_bank [$];
+    int other_bank [$];
+
+    power_on();
+    reg_write(ADDR_FRAMES, 0);
+
+    // fillers never share words with the voxels under test, so no hit of this window is dropped
+    open_box(128, 64, 9);
+    send_start(NO_DETECTION, NO_DETECTION);
+    p = key_of(130, 70, 9);
+    q = key_of(131, 70, 9);
+    s = key_of(180, 80, 9);
+    v = key_of(200, 66, 9);
+    x = key_of(201, 66, 9);
+    taken = '{p, q, s, v, x};
+    for (int i = 141; i < 169; i++) taken.push_back(key_of(i, 75, 9));
+    bank = fold(key_of(141, 75, 9)) >> 9;
+    Grid::pick_spread(128, 64, 9, bank, 1'b1, 16, taken, same_bank);
+    Grid::pick_spread(128, 64, 9, bank, 1'b0, 24, taken, other_bank);
+    if (same_bank.size() < 16 || other_bank.size() < 24) fail("testbench error: too few filler voxels");
+    repeat (200) send_beat(at_key(p), NO_DETECTION);
+    repeat (150) send_beat(at_key(q), at_key(q));
+    repeat (100) send_beat(NO_DETECTION, at_key(p));
+
+    for (int gap = 1; gap <= 8; gap++)
+      for (int same = 0; same < 2; same++) begin
+        int r = key_of(140 + gap + 20 * same, 75, 9);
+        for (int n = 0; n < 16; n++) begin
+          send_beat(at_key(r), n % 3 == 0 ? at_key(other_bank[$urandom_range(23)]) : NO_DETECTION);
+          for (int i = 1; i < gap; i++)
+            send_beat(at_key(same == 1 ? same_bank[$urandom_range(15)] : other_bank[$urandom_range(23)]), NO_DETECTION);
+        end
+      end
+
+    for (int i = 0; i < 100; i++)
+      if (i % 2 == 0) send_beat(at_key(s), at_key(other_bank[$urandom_range(23)]));
+      else send_beat(at_key(same_bank[$urandom_range(15)]), at_key(s));
+
+    repeat (20) send_beat(at_key(v), at_key(x));
+    for (int gap = 1; gap <= 3; gap++)
+      repeat (10) begin
+        send_beat(at_key(v), NO_DETECTION);
+        send_idle_beats(gap - 1);
+        send_beat(at_key(x), NO_DETECTION);
+        send_idle_beats(gap - 1);
+      end
+    checkpoint("merge: back-to-back and spaced hits");
+
+    // saturation with the bank held back by re-entering probes
+    vox_ready_pct = 70;
+    open_box(256, 96, 20);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(256, 96, 20, fold(key_of(300, 100, 20)) & ~1, 2, storm);
+    if (storm.size() < 6) fail("testbench error: too few colliding voxels for the storm");
+    bank = fold(storm[0]) >> 9;
+    for (int i = 0; i < 4; i++) begin
+      int home;
+      int distance;
+      bit repeated;
+      do begin
+        hot[i] = box_key_in_bank(bank, 1'b1);
+        home = fold(hot[i]) & 'h1ff;
+        distance = (home - (fold(storm[0]) & 'h1ff)) & 'h1ff;
+        repeated = 0;
+        for (int j = 0; j < i; j++) if (hot[j] == hot[i]) repeated = 1;
+      end while (distance < 16 || distance > 496 || repeated);
+    end
+    for (int i = 0; i < 400; i++) send_beat(at_key(storm[i % storm.size()]), at_key(hot[0]));
+    repeat (350) send_beat(at_key(hot[0]), at_key(hot[0]));
+    for (int i = 0; i < 300; i++) send_beat(at_key(storm[i % storm.size()]), at_key(hot[1]));
+    repeat (361) send_beat(at_key(hot[1]), at_key(hot[1]));
+    send_beat(at_key(hot[1]), at_key(hot[2]));
+    for (int i = 0; i < 511; i++) send_beat(at_key(hot[2]), i % 2 == 0 ? at_key(hot[2]) : at_key(storm[i % storm.size()]));
+    repeat (256) send_beat(at_key(hot[2]), at_key(hot[3]));
+    repeat (383) send_beat(at_key(hot[3]), at_key(hot[3]));
+    checkpoint("merge: saturation");
+  endtask
+
+  // probe: DR-1 neighbours along x that share a tag (A on V's home, then V, then X; then V and X
+  // back to back and in one beat; X ahead of V), probing across the end of a bank, five voxels on
+  // one home word with the drop counter, and random collision storms in two banks
+  task automatic test_probe();
+    int a;
+    int v;
+    int x;
+    int wrap [$];
+    int wrap_home [$];
+    int five [$];
+    int storm [$];
+
+    power_on();
+    reg_write(ADDR_FRAMES, 0);
+
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    a = key_of(1, 8, 0);
+    v = key_of(0, 0, 0);
+    x = key_of(1, 0, 0);
+    if (fold(a) != fold(v) || (a >> 12) == (v >> 12) || (v >> 12) != (x >> 12) || fold(x) != fold(v) + 1)
+      fail("testbench error: shared-tag voxels");
+    repeat (3) send_beat(at_key(a), NO_DETECTION);
+    send_idle_beats(40);
+    repeat (5) send_beat(at_key(v), NO_DETECTION);
+    send_idle_beats(40);
+    repeat (7) send_beat(at_key(x), NO_DETECTION);
+    send_idle_beats(40);
+
+    // four voxels on home 510 of bank 3 and one on home 0
+    open_box(384, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(384, 0, 0, 3 * 512 + 510, 1, wrap);
+    for (int i = 0; i < wrap.size(); i++) repeat (2 + i) send_beat(at_key(wrap[i]), NO_DETECTION);
+    send_idle_beats(30);
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(0, 0, 0, 3 * 512, 1, wrap_home);
+    if (wrap.size() != 4 || wrap_home.size() == 0) fail("testbench error: voxels at the end of bank 3");
+    repeat (6) send_beat(at_key(wrap_home[0]), NO_DETECTION);
+    checkpoint("probe: shared tags and the end of a bank");
+
+    // five voxels on one home word, the fifth one last
+    open_box(0, 32, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(0, 32, 0, 5 * 512 + 77, 1, five);
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < five.size(); i++) if (n <= i) send_beat(at_key(five[i]), NO_DETECTION);
+    send_idle_beats(30);
+    open_box(0, 64, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(0, 64, 0, 5 * 512 + 77, 1, five);
+    if (five.size() != 8) fail("testbench error: voxels of home 77");
+    repeat (5) send_beat(at_key(five[4]), NO_DETECTION);
+    send_beat(at_key(five[5]), at_key(five[6]));
+    checkpoint("probe: five voxels on one home word");
+
+    // V moves past A while X, its neighbour, is updated in the next beat and in the same beat
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    repeat (3) send_beat(at_key(a), NO_DETECTION);
+    send_idle_beats(30);
+    repeat (15) begin
+      send_beat(at_key(v), NO_DETECTION);
+      send_beat(at_key(x), NO_DETECTION);
+    end
+    repeat (15) send_beat(at_key(v), at_key(x));
+    repeat (10) send_beat(at_key(x), at_key(v));
+
+    // X first on its own home, then V past A and X
+    open_box(0, 8, 1);
+    send_start(NO_DETECTION, NO_DETECTION);
+    a = key_of(2, 16, 1);
+    v = key_of(1, 8, 1);
+    x = key_of(0, 8, 1);
+    if (fold(a) != fold(v) || fold(x) != fold(v) + 1) fail("testbench error: second shared-tag set");
+    repeat (2) send_beat(at_key(a), NO_DETECTION);
+    send_idle_beats(20);
+    repeat (4) send_beat(at_key(x), NO_DETECTION);
+    send_idle_beats(20);
+    repeat (6) send_beat(at_key(v), NO_DETECTION);
+    repeat (8) send_beat(at_key(x), at_key(v));
+
+    // random storms on ten homes of two banks
+    open_box(128, 128, 7);
+    send_start(NO_DETECTION, NO_DETECTION);
+    Grid::box_voxels_in_slots(128, 128, 7, fold(key_of(140, 131, 7)), 10, storm);
+    Grid::box_voxels_in_slots(128, 128, 7, fold(key_of(200, 134, 7)), 10, storm);
+    for (int i = 0; i < 600; i++) begin
+      int first = storm[$urandom_range(storm.size() - 1)];
+      int second = $urandom_range(3) == 0 ? first : storm[$urandom_range(storm.size() - 1)];
+      send_beat(at_key(first), $urandom_range(7) == 0 ? NO_DETECTION : at_key(second));
+    end
+    checkpoint("probe: shared tags with forwarding and storms");
+  endtask
+
+  // grid: boxes across every face of the grid on every axis and sign, random and extreme geometry
+  // with noise in the ignored bits, the floor of negative positions, GRID_DROPS read while counting
+  task automatic test_grid();
+    int corners [8][3] = '{'{-4, 100, 10}, '{500, 200, 11}, '{50, -5, 12}, '{60, 500, 13},
+                           '{70, 70, -1}, '{80, 80, 64}, '{90, 90, 63}, '{384, 480, 0}};
+    logic [31:0] value;
+    logic [31:0] previous;
+    packet_t edge_packets [3];
+
+    power_on();
+    reg_write(ADDR_FRAMES, 0);
+
+    // origins on voxel edges with rays of a few units, so that every short range lands on either
+    // side of an edge by the floor alone: just below (100,200,30), just below 0, and at or above the top
+    edge_packets[0] = Grid::make_packet('{100 * 256, 200 * 256, 30 * 256}, '{-1, -1, -1}, '{-1, 0, 0}, '{0, -1, 0});
+    edge_packets[1] = Grid::make_packet('{0, 0, 0}, '{-1, -1, -1}, '{0, 0, 0}, '{0, 0, 0});
+    edge_packets[2] = Grid::make_packet('{512 * 256 - 1, 512 * 256 - 1, 64 * 256 - 1}, '{1, 1, 1}, '{0, 0, 0}, '{0, 0, 0});
+    foreach (edge_packets[i]) begin
+      send_packet(edge_packets[i]);
+      det_queue.push_back(beat(detection(0, 0, 1), detection(31, 127, 127), 1'b1));
+      repeat (40) send_beat(detection($urandom_range(31), $urandom_range(127), $urandom_range(1, 127)),
+                            detection($urandom_range(31), $urandom_range(127), $urandom_range(1, 127)));
+    end
+
+    foreach (corners[i]) begin
+      send_packet(box_packet(corners[i][0], corners[i][1], corners[i][2]));
+      det_queue.push_back(beat(detection(0, 0, 1), detection(31, 127, 1), 1'b1));
+      repeat (60) send_beat(detection($urandom_range(31), $urandom_range(24), 1),
+                            detection($urandom_range(31), $urandom_range(127), $urandom_range(1)));
+    end
+    checkpoint("grid: faces of the grid");
+
+    for (int f = 0; f < 12; f++) begin
+      packet_t packet = random_packet();
+      if (f % 3 == 1) begin
+        for (int i = 0; i < 12; i++) packet[i] = $urandom;
+      end
+      if (f % 2 == 0) packet = dirty_packet(packet);
+      open_frame(packet);
+      repeat (50) send_beat(random_detection(), $urandom_range(5) == 0 ? NO_DETECTION : random_detection());
+    end
+    previous = 0;
+    repeat (12) begin
+      reg_read(ADDR_GRID_DROPS, value);
+      if (value < previous) fail($sformatf("GRID_DROPS went back from %0d to %0d", previous, value));
+      previous = value;
+    end
+    checkpoint("grid: random and extreme geometry");
+  endtask
+
+  // pressure: every drain aimed at one bank (DR-5), one hot bank that also probes, every bank held
+  // back by probe storms with the update file full (DR-3); no detection may be lost
+  task automatic test_pressure();
+    power_on();
+    reg_write(ADDR_FRAMES, 0);
+    vox_ready_pct = 80;
+
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int i = 0; i < 640; i++) send_beat(at((2 * i) % 128, 6, 0), at((2 * i + 1) % 128, 6, 0));
+    for (int i = 0; i < 600; i++)
+      send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 0), at($urandom_range(127), 6 + 8 * $urandom_range(3), 0));
+    checkpoint("pressure: one bank");
+
+    open_box(256, 256, 33);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int i = 0; i < 1200; i++) send_beat(box_random(), box_random());
+    open_box(256, 256, 34);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int i = 0; i < 400; i++) send_beat(box_random(), $urandom_range(1) ? box_random() : at(300, 260, 34));
+    checkpoint("pressure: every bank");
+  endtask
+
+  // geometry: beats before the first frame start, a start waiting for a late packet after reset
+  // (DR-4), early packets offered at once with swaps under load and sweeps at frame starts, frames
+  // of one beat, packets with noise above their fields, late packets, STATUS shadow flags
+  task automatic test_geometry();
+    power_on();
+    reg_write(ADDR_FRAMES, 3);
+
+    repeat (3) send_beat(random_detection(), random_detection());
+    det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+    repeat (20) send_beat(random_detection(), random_detection());
+    clocks(150);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS with no packet");
+    send_packet(random_packet());
+
+    for (int f = 1; f < 8; f++) begin
+      packet_t packet = random_packet();
+      send_packet(f % 2 == 1 ? dirty_packet(packet) : packet);
+      if (f % 3 == 0) det_queue.push_back(beat(NO_DETECTION, NO_DETECTION, 1'b1));
+      else det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+      if (f % 4 != 2) repeat ($urandom_range(8, 50)) send_beat(random_detection(), random_detection());
+    end
+    wait_det_drained(60000);
+
+    for (int f = 0; f < 2; f++) begin
+      det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+      repeat (30) send_beat(random_detection(), random_detection());
+      clocks(120);
+      send_packet(random_packet());
+      wait_det_drained(60000);
+    end
+
+    send_packet(random_packet());
+    wait_geo_drained(1000);
+    clocks(10);
+    reg_expect(ADDR_STATUS, 32'h6, "STATUS with a committed shadow");
+    det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+    wait_det_drained(60000);
+    clocks(40);
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS after the swap");
+    checkpoint("geometry");
+  endtask
+
+  // sweep: sweeps with random output stalls, a sweep that starts under full load (DR-10), layer
+  // thresholds 0 to 1023, a threshold write during a stalled sweep, STATUS.SWEEPING, a forced
+  // sweep requested while a sweep runs
+  task automatic test_sweep();
+    logic [31:0] value;
+
+    power_on();
+    vox_ready_pct = 40;
+    reg_write(ADDR_THRESHOLD + 10, 3);
+    reg_write(ADDR_THRESHOLD + 11, 5);
+    reg_write(ADDR_THRESHOLD + 12, 0);
+    reg_write(ADDR_THRESHOLD + 13, 1023);
+    reg_write(ADDR_THRESHOLD + 14, 2);
+    reg_write(ADDR_FRAMES, 2);
+
+    // window 0, ended by a frame start that meets a full update file
+    open_box(128, 64, 10);
+    send_start(NO_DETECTION, NO_DETECTION);
+    repeat (300) send_beat(at(130 + $urandom_range(11), 66 + $urandom_range(7), 10), at(130 + $urandom_range(11), 66 + $urandom_range(7), 10));
+    open_box(128, 64, 11);
+    send_start(NO_DETECTION, NO_DETECTION);
+    repeat (200) send_beat(at(150 + $urandom_range(11), 70 + $urandom_range(7), 11), at(150 + $urandom_range(11), 70 + $urandom_range(7), 11));
+    repeat (20) send_beat(at(200, 90, 11), at(201, 90, 11));
+    for (int i = 0; i < 150; i++) send_beat(at(128 + (2 * i) % 128, 69, 11), at(128 + (2 * i + 1) % 128, 69, 11));
+    open_box(0, 0, 12);
+    send_start(box_random(), box_random());
+    repeat (200) send_beat(box_random(), box_random());
+    open_box(0, 32, 13);
+    send_start(box_random(), box_random());
+    repeat (100) send_beat(box_random(), box_random());
+    wait_det_drained(60000);
+
+    // window 1 swept with the output held back, and a threshold write made during it
+    vox_ready_pct = 0;
+    open_box(0, 64, 14);
+    send_start(box_random(), box_random());
+    repeat (100) send_beat(at($urandom_range(15), 64 + $urandom_range(3), 14), at($urandom_range(15), 64 + $urandom_range(3), 14));
+    wait_vox_valid(20000);
+    reg_read(ADDR_STATUS, value);
+    if (!value[0]) fail("STATUS.SWEEPING low while a sweep waits for the output");
+    fork
+      reg_write(ADDR_THRESHOLD + 12, 2);
+      begin
+        clocks(60);
+        vox_ready_pct = 40;
+      end
+    join
+    wait_det_drained(60000);
+
+    // window 2 on layer 12 again, now with threshold 2
+    open_box(0, 0, 12);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int i = 0; i < 100; i++) send_beat(at(i, 5, 12), at(i, 9, 12));
+    for (int i = 0; i < 100; i++) send_beat(at(i, 9, 12), NO_DETECTION);
+    wait_det_drained(60000);
+
+    // window 2 ended by a forced sweep, and another one asked for while that sweep waits for the output
+    wait_sources_idle();
+    vox_ready_pct = 0;
+    force_sweep();
+    wait_vox_valid(20000);
+    force_sweep();
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL.FORCE_SWEEP while a sweep runs");
+    reg_read(ADDR_STATUS, value);
+    if (!value[0]) fail("STATUS.SWEEPING low during a stalled sweep");
+    vox_ready_pct = 40;
+    wait_sweeps_done();
+    check_closed_windows("sweep: thresholds, stalls and a forced sweep during a sweep");
+  endtask
+
+  // window: FRAMES = 0 with many frames, FRAMES written below FRAME_COUNT, forced sweeps after a
+  // partial and after a full window, detections between a forced sweep and the next frame start,
+  // FRAMES = 1 with back-to-back sweeps, FRAME_COUNT and WINDOW after each
+  task automatic test_window();
+    power_on();
+    vox_ready_pct = 70;
+    reg_write(ADDR_FRAMES, 0);
+
+    for (int f = 0; f < 5; f++) begin
+      open_box(64 * f, 100, 20 + f);
+      send_start(box_random(), box_random());
+      repeat (20) send_beat(box_random(), box_random());
+    end
+    wait_det_drained(60000);
+    clocks(100);
+    reg_expect(ADDR_FRAME_COUNT, 5, "FRAME_COUNT with FRAMES = 0");
+    reg_expect(ADDR_WINDOW, 0, "WINDOW with FRAMES = 0");
+
+    reg_write(ADDR_FRAMES, 3);
+    open_box(0, 200, 30);
+    send_start(box_random(), box_random());
+    repeat (20) send_beat(box_random(), box_random());
+    open_box(0, 232, 30);
+    send_start(box_random(), box_random());
+    repeat (20) send_beat(box_random(), box_random());
+    wait_det_drained(60000);
+    reg_expect(ADDR_FRAME_COUNT, 2, "FRAME_COUNT after FRAMES was written below it");
+
+    reg_write(ADDR_FRAMES, 4);
+    checkpoint("window: FRAMES below FRAME_COUNT, then a partial window");
+    repeat (20) send_beat(box_random(), box_random());
+    wait_det_drained(60000);
+    clocks(50);
+    reg_expect(ADDR_FRAME_COUNT, 0, "FRAME_COUNT before the first frame start after a forced sweep");
+    open_box(100, 300, 40);
+    send_start(box_random(), box_random());
+    repeat (20) send_beat(box_random(), box_random());
+    wait_det_drained(60000);
+    reg_expect(ADDR_FRAME_COUNT, 1, "FRAME_COUNT after the frame start that follows a forced sweep");
+    reg_expect(ADDR_WINDOW, window_model, "WINDOW after the frame start that follows a forced sweep");
+
+    reg_write(ADDR_FRAMES, 3);
+    for (int f = 0; f < 2; f++) begin
+      open_box(100, 340 + 32 * f, 41);
+      send_start(box_random(), box_random());
+      repeat (20) send_beat(box_random(), box_random());
+    end
+    wait_det_drained(60000);
+    reg_expect(ADDR_FRAME_COUNT, 3, "FRAME_COUNT of a full window");
+    checkpoint("window: a full window");
+    open_box(200, 300, 42);
+    send_start(box_random(), box_random());
+    wait_det_drained(60000);
+    clocks(50);
+    reg_expect(ADDR_FRAME_COUNT, 1, "FRAME_COUNT after a full window was forced");
+    reg_expect(ADDR_WINDOW, window_model, "WINDOW after a full window was forced");
+
+    reg_write(ADDR_FRAMES, 1);
+    for (int f = 0; f < 2; f++) begin
+      open_box(300, 100 + 32 * f, 43);
+      send_start(box_random(), box_random());
+      repeat (30) send_beat(box_random(), box_random());
+    end
+    checkpoint("window: FRAMES = 1");
+  endtask
+
+  // core_reset: rst_n alone in mid-traffic with a packet half loaded and a read in flight, during a
+  // stalled sweep with a write in flight, a write made during the reset, resets at several phases of
+  // a write; sources offering from the first cycle after each release (DR-6); register values
+  // after reset; window numbering and table contents after reset
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit done;
+    real ack_time;
+
+    power_on();
+    vox_ready_pct = 60;
+    reg_write(ADDR_THRESHOLD + 5, 9);
+    reg_write(ADDR_FRAMES, 2);
+    for (int f = 0; f < 3; f++) begin
+      open_frame(random_packet());
+      repeat (40) send_beat(random_detection(), random_detection());
+    end
+    wait_det_drained(60000);
+    for (int polls = 0; polls < 2000 && value == 0; polls++) reg_read(ADDR_WINDOW, value);
+    if (value == 0) fail("no sweep at the third frame start with FRAMES = 2");
+
+    // mid-traffic, half a packet loaded, a read of WINDOW in flight
+    for (int f = 0; f < 2; f++) begin
+      open_frame(random_packet());
+      repeat (200) send_beat(random_detection(), random_detection());
+    end
+    for (int i = 0; i < 5; i++) geo_queue.push_back($urandom);
+    clocks(150);
+    fork
+      reg_read(ADDR_WINDOW, value);
+      begin
+        @(posedge cfg_req);
+        #2.0;
+        core_reset_assert();
+        send_beat(random_detection(), random_detection());
+        det_queue.push_back(beat(random_detection(), random_detection(), 1'b1));
+        repeat (30) send_beat(random_detection(), random_detection());
+        send_packet(random_packet());
+        #61.7;
+        rst_n = 1'b1;
+      end
+    join
+    if (value != 0) fail($sformatf("read of WINDOW in flight during rst_n returned %0d, not its reset value", value));
+    wait_ready();
+    reg_expect(ADDR_THRESHOLD + 5, 1, "THRESHOLD[5] after rst_n");
+    reg_expect(ADDR_FRAMES, 4, "FRAMES after rst_n");
+    checkpoint("core reset in mid-traffic");
+
+    // during a sweep held back by the output, with a write in flight
+    open_frame(random_packet());
+    repeat (150) send_beat(random_detection(), random_detection());
+    wait_sources_idle();
+    vox_ready_pct = 0;
+    force_sweep();
+    wait_vox_valid(20000);
+    fork
+      reg_write(ADDR_FRAMES, 9);
+      begin
+        @(posedge cfg_req);
+        #2.0;
+        core_reset_assert();
+        #44.1;
+        rst_n = 1'b1;
+      end
+    join
+    vox_ready_pct = 60;
+    reg_expect(ADDR_FRAMES, 9, "FRAMES written while rst_n fell");
+    reg_expect(ADDR_WINDOW, 0, "WINDOW after rst_n");
+    reg_expect(ADDR_STATUS, 0, "STATUS after rst_n");
+
+    // a write made during the reset, and half a packet before it
+    open_frame(random_packet());
+    repeat (10) send_beat(random_detection(), random_detection());
+    wait_det_drained(60000);
+    for (int i = 0; i < 5; i++) geo_queue.push_back($urandom);
+    wait_geo_drained(1000);
+    #3.3;
+    core_reset_assert();
+    fork
+      reg_write(ADDR_THRESHOLD + 6, 77);
+      begin
+        #100.0;
+        rst_n = 1'b1;
+      end
+    join
+    reg_expect(ADDR_THRESHOLD + 6, 77, "THRESHOLD[6] written during rst_n");
+    reg_expect(ADDR_FRAMES, 4, "FRAMES after rst_n");
+    reg_expect(ADDR_FRAME_COUNT, 0, "FRAME_COUNT after rst_n");
+    reg_expect(ADDR_GRID_DROPS, 0, "GRID_DROPS after rst_n");
+    reg_expect(ADDR_PROBE_DROPS, 0, "PROBE_DROPS after rst_n");
+
+    // resets at several phases of a write, each followed by a read in the first cfg_clk cycle
+    for (int phase = 0; phase < 5; phase++) begin
+      int written = 10 + phase;
+      real delay = 3.0 + 14.3 * phase;
+      fork
+        begin
+          cfg_access(1'b1, ADDR_FRAMES, written, unused, done);
+          ack_time = $realtime;
+        end
+        begin
+          @(posedge cfg_req);
+          #(delay);
+          core_reset_assert();
+          #39.9;
+          rst_n = 1'b1;
+        end
+      join
+      reg_read(ADDR_FRAMES, value);
+      // Only an acknowledge already on its way through the synchronizer may leave the write undone.
+      if (value != written && !(value == 4 && ack_time < rst_fall_time + ACK_GRACE_NS))
+        fail($sformatf("FRAMES reads %0d after a reset %0.1f ns into its write of %0d", value, delay, written));
+      frames_model = int'(value);
+      reg_expect(ADDR_THRESHOLD + 6, 1, "THRESHOLD[6] after rst_n");
+      wait_ready();
+    end
+
+    reg_write(ADDR_FRAMES, 2);
+    for (int f = 0; f < 3; f++) begin
+      open_frame(random_packet());
+      repeat (60) send_beat(random_detection(), random_detection());
+    end
+    checkpoint("core reset: traffic after the last reset");
+  endtask
+
+  // cfg_reset: cfg_rst_n alone at six phases of a write with detection traffic and sweeps running on
+  // the clk side, a read in the first cfg_clk cycle after each release, a request held high across
+  // the reset before and after its acknowledge, abandoned writes never applied later (DR-6)
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit done;
+    int layer = 60;
+
+    power_on();
+    vox_ready_pct = 70;
+    reg_write(ADDR_FRAMES, 3);
+    for (int f = 0; f < 10; f++) begin
+      open_box(64 * (f % 6), 96, 20 + f % 4);
+      send_start(box_random(), box_random());
+      repeat (60) send_beat(box_random(), box_random());
+    end
+
+    for (int phase = 0; phase < 6; phase++) begin
+      int previous = threshold_model[layer];
+      int written = (previous + 100 + 37 * phase) & 'h3ff;
+      fork
+        cfg_access(1'b1, ADDR_THRESHOLD + layer, written, unused, done);
+        begin
+          @(posedge cfg_req);
+          case (phase)
+            0: #1.1;
+            1: #21.3;
+            2: #61.9;
+            3: @(posedge cfg_ack);
+            4: begin
+                 @(posedge cfg_ack);
+                 @(negedge cfg_req);
+               end
+            default: #37.7;
+          endcase
+          #1.3;
+          cfg_rst_n = 1'b0;
+          cfg_abort = 1'b1;
+          #47.3;
+          cfg_rst_n = 1'b1;
+          cfg_abort = 1'b0;
+        end
+      join
+      reg_read(ADDR_THRESHOLD + layer, value);
+      if (value != previous && value != written)
+        fail($sformatf("THRESHOLD[%0d] reads %0d after cfg_rst_n during its write of %0d over %0d", layer, value, written, previous));
+      threshold_model[layer] = int'(value);
+      reg_expect(ADDR_FRAMES, 3, "FRAMES after cfg_rst_n");
+      reg_expect(ADDR_THRESHOLD + layer + 1, threshold_model[layer + 1], "neighbouring threshold after cfg_rst_n");
+      repeat (20) @(posedge cfg_clk);
+      reg_expect(ADDR_THRESHOLD + layer, value, "threshold after an abandoned write");
+    end
+
+    // a write request held high across cfg_rst_n, reset before and after its acknowledge
+    for (int phase = 0; phase < 2; phase++) begin
+      int written = 200 + phase;
+      int waited = 0;
+      do @(posedge cfg_clk); while (cfg_ack);
+      #1.0;
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = ADDR_THRESHOLD + layer + 2;
+      cfg_wdata = written;
+      if (phase == 0) #25.1;
+      else @(posedge cfg_ack);
+      #1.7;
+      cfg_rst_n = 1'b0;
+      #43.9;
+      cfg_rst_n = 1'b1;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (!cfg_ack && waited < CFG_WAIT_LIMIT);
+      if (!cfg_ack) fail("a request held across cfg_rst_n was never acknowledged");
+      #1.0;
+      cfg_req = 1'b0;
+      threshold_model[layer + 2] = written;
+      reg_expect(ADDR_THRESHOLD + layer + 2, written, "write held across cfg_rst_n");
+    end
+
+    checkpoint("cfg reset: traffic across the configuration resets");
+  endtask
+
+  // registers: reset values, every unlisted address, read-only registers and bits, field masks,
+  // all 64 thresholds, back-to-back accesses, STATUS flags, counters read while they count
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] unused;
+    logic [7:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_WINDOW, ADDR_GRID_DROPS, ADDR_PROBE_DROPS};
+    logic [31:0] reset_value [6] = '{ID_VALUE, 0, 0, 0, 0, 0};
+    bit done;
+
+    power_on();
+    vox_ready_pct = 90;
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_CONTROL, 0, "CONTROL reset value");
+    reg_expect(ADDR_STATUS, 0, "STATUS reset value");
+    reg_expect(ADDR_FRAMES, 4, "FRAMES reset value");
+    reg_expect(ADDR_FRAME_COUNT, 0, "FRAME_COUNT reset value");
+    reg_expect(ADDR_WINDOW, 0, "WINDOW reset value");
+    reg_expect(ADDR_GRID_DROPS, 0, "GRID_DROPS reset value");
+    reg_expect(ADDR_PROBE_DROPS, 0, "PROBE_DROPS reset value");
+    begin
+      int wrong = 0;
+      for (int z = 0; z < 64; z++) begin
+        reg_read(ADDR_THRESHOLD + z, value);
+        if (value != 1) begin
+          if (wrong == 0) fail($sformatf("THRESHOLD[%0d] reads %0d after reset, expected 1", z, value));
+          wrong++;
+        end
+      end
+      if (wrong > 1) fail($sformatf("%0d of 64 THRESHOLD registers read other than 1 after reset", wrong));
+    end
+    for (int address = 8; address < 256; address++)
+      if (address < 'h40 || address > 'h7f) reg_expect(address, 0, "unlisted address");
+
+    foreach (read_only[i]) begin
+      cfg_access(1'b1, read_only[i], 32'hffffffff, unused, done);
+      reg_expect(read_only[i], reset_value[i], "read-only register after a write");
+    end
+    for (int address = 8; address < 256; address += 13)
+      if (address < 'h40 || address > 'h7f) begin
+        cfg_access(1'b1, address, $urandom | 32'h1, unused, done);
+        reg_expect(address, 0, "unlisted address after a write");
+      end
+    reg_write(ADDR_CONTROL, 32'hfffffffe);
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after writing its unused bits");
+    reg_write(ADDR_FRAMES, 32'habcd1234);
+    reg_expect(ADDR_FRAMES, 32'h1234, "FRAMES keeps bits 15:0");
+    reg_write(ADDR_FRAMES, 0);
+    for (int z = 0; z < 64; z++) reg_write(ADDR_THRESHOLD + z, $urandom);
+    for (int z = 0; z < 64; z++) reg_expect(ADDR_THRESHOLD + z, threshold_model[z], "THRESHOLD keeps bits 9:0");
+    for (int z = 0; z < 8; z++) begin
+      reg_write(ADDR_THRESHOLD + z, z + 1);
+      reg_expect(ADDR_THRESHOLD + z, z + 1, "THRESHOLD read right after its write");
+    end
+    reg_expect(ADDR_WINDOW, 0, "WINDOW after a CONTROL write without FORCE_SWEEP");
+
+    // STATUS and GRID_DROPS as out-of-grid detections stream in
+    send_packet(box_packet(100, 100, -1));
+    wait_geo_drained(1000);
+    clocks(10);
+    reg_expect(ADDR_STATUS, 32'h6, "STATUS with the first committed packet");
+    det_queue.push_back(beat(detection(1, 1, 1), detection(2, 2, 1), 1'b1));
+    repeat (600) send_beat(detection($urandom_range(31), $urandom_range(127), 1), detection($urandom_range(31), $urandom_range(127), 1));
+    previous = 0;
+    repeat (15) begin
+      reg_read(ADDR_GRID_DROPS, value);
+      if (value < previous) fail($sformatf("GRID_DROPS went back from %0d to %0d", previous, value));
+      previous = value;
+    end
+    wait_det_drained(60000);
+    clocks(40);
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS after the swap");
+    reg_expect(ADDR_GRID_DROPS, 1202, "GRID_DROPS after 1,202 detections below the grid");
+
+    // PROBE_DROPS while a storm drops hits, then SWEEPING during a stalled sweep
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    reg_write(ADDR_THRESHOLD, 1);
+    repeat (800) send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 0), at($urandom_range(127), 6 + 8 * $urandom_range(3), 0));
+    previous = 0;
+    repeat (15) begin
+      reg_read(ADDR_PROBE_DROPS, value);
+      if (value < previous) fail($sformatf("PROBE_DROPS went back from %0d to %0d", previous, value));
+      previous = value;
+    end
+    wait_sources_idle();
+    vox_ready_pct = 0;
+    force_sweep();
+    wait_vox_valid(20000);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] != 1'b1) fail("STATUS.SWEEPING low while a sweep waits for the output");
+    vox_ready_pct = 50;
+    wait_sweeps_done();
+    check_closed_windows("registers");
+  endtask
+
+  task automatic corner_frame(input int z);
+    open_box(0, 0, z);
+    send_start(NO_DETECTION, NO_DETECTION);
+    send_idle_beats(40);
+  endtask
+
+  // corners: the counterexamples of the bank and update-file models, each on its own layer after
+  // idle beats: a tag shared at another offset, a read on the write's own edge, the younger forward
+  // first, hits on a draining entry in one lane and in both, the room flag, two drains to one bank
+  task automatic test_corners();
+    power_on();
+    reg_write(ADDR_FRAMES, 0);
+
+    // on layer z, A = (0,0,z) and C = (1,8,z) share home h, X = (1,0,z) and P = (0,8,z) have home h + 1
+    corner_frame(0);
+    send_beat(at(0, 8, 0), NO_DETECTION);
+    send_idle_beats(4);
+    send_beat(at(0, 0, 0), NO_DETECTION);
+    send_idle_beats(4);
+    send_beat(at(1, 8, 0), NO_DETECTION);
+    send_idle_beats(40);
+
+    corner_frame(1);
+    send_beat(at(0, 0, 1), NO_DETECTION);
+    send_beat(at(1, 0, 1), NO_DETECTION);
+    send_beat(at(0, 0, 1), NO_DETECTION);
+    send_idle_beats(40);
+
+    corner_frame(2);
+    repeat (4) send_beat(at(0, 0, 2), NO_DETECTION);
+    send_idle_beats(40);
+
+    corner_frame(3);
+    repeat (2) send_beat(at(0, 0, 3), NO_DETECTION);
+    send_idle_beats(40);
+
+    corner_frame(4);
+    send_beat(at(0, 0, 4), NO_DETECTION);
+    send_beat(at(0, 0, 4), at(0, 0, 4));
+    send_idle_beats(40);
+
+    corner_frame(8);
+    for (int x = 0; x < 80; x += 2) send_beat(at(x, 0, 8), at(x + 1, 0, 8));
+    send_idle_beats(40);
+
+    corner_frame(16);
+    for (int x = 0; x < 128; x += 2) send_beat(at(x, 0, 16), at(x + 1, 0, 16));
+    checkpoint("corners");
+  endtask
+
+  // MAIN
+  bit test_started = 0;
+
+  initial begin
+    real watchdog_us = 1500.0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    detections_taken = 0;
+    sweep_cycles = 0;
+    last_voxel_cycle = 0;
+    compare_expected = 0;
+    expected_index = 0;
+    reordered_voxels = 0;
+    model_reset();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    test_started = 1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  task automatic end_test();
+    if (det_queue.size() != 0 || geo_queue.size() != 0) fail("sources still hold data at the end of the test");
+    if (outside_box != 0) fail($sformatf("testbench error: %0d detections were placed outside their box", outside_box));
+    $display("test %s ended at %0.1f us, cycle %0d", test_name, $realtime / 1000.0, cycle);
+    finish_run();
+  endtask
+
+  // Each test runs in a process of its own, which keeps every generated coroutine small.
+  initial begin wait (test_started); if (test_name == "workload") begin test_workload(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "merge") begin test_merge(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "probe") begin test_probe(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "grid") begin test_grid(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "pressure") begin test_pressure(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "geometry") begin test_geometry(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "sweep") begin test_sweep(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "window") begin test_window(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "core_reset") begin test_core_reset(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "cfg_reset") begin test_cfg_reset(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "registers") begin test_registers(); end_test(); end end
+  initial begin wait (test_started); if (test_name == "corners") begin test_corners(); end_test(); end end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "workload", "merge", "probe", "grid", "pressure", "geometry", "sweep", "window",
+      "core_reset", "cfg_reset", "registers", "corners": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
