@@ -165,3 +165,48 @@ settled in the specification (Enza-VOX interface) and given a bench case.
      - A forced sweep ends the window and sets the frame count to 0. The next
        frame-start beat opens frame 1 without completing a frame.
      - bench ``sweep``
+
+Changes after the plan
+----------------------
+
+Three changes made while the RTL was written alter the plan's timing. Each was
+worked through the same way, with the case that would break it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - high
+     - The bank's write is registered so that every SRAM input comes from a
+       flop. A read latched on edge n+1 then misses the writes latched on
+       edges n+1, n+2 and n+3. With the plan's two forward registers, updates
+       of one word three cycles apart read a stale word and lose a hit.
+     - Three forward registers (W, W1, W2), the youngest matching one
+       winning. W is loaded from the previous cycle's B2 result.
+     - Murphi bank model at the RTL's stages; bench ``merge`` (hits one to
+       eight beats apart), ``corners``
+   * - DR-18
+     - medium
+     - The plan's room flag covers every detection in D0 to L5. With the
+       stages holding together only the pair in L5 needs an entry, so the
+       rule kept about twelve of 24 entries idle and, on bursty readout,
+       cost throughput at 16 entries.
+     - The flag is set for the next cycle when the free entries less this
+       cycle's taken keys are fewer than two.
+     - Murphi update-file model; bench ``pressure``, ``corners``
+   * - DR-19
+     - medium
+     - Forming the drain select, the credit debit and the hit test in the
+       cycle in which an entry leaves puts the credit return, the age order
+       and the merge on one path. A hit merged into a draining entry after
+       its count has been read is lost.
+     - The two entries to drain are chosen one cycle ahead from registered
+       state. A chosen entry takes no more hits, and a key equal to its key
+       allocates a new entry.
+     - Murphi update-file model; bench ``merge``, ``corners``

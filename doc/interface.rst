@@ -164,6 +164,11 @@ the window and sets ``FRAME_COUNT`` to 0, so the next frame-start beat opens
 frame 1 of the new window without completing a frame. Detections taken after a
 forced sweep and before that beat count in the new window.
 
+A beat is taken when it is admitted from the skid buffer into the lanes, not
+when it is accepted at the port. A frame-start beat that waits at the port side
+for a packet, or for a sweep to end, is not yet taken, and a forced sweep
+requested meanwhile ends the window before it.
+
 A sweep first stops taking detection beats and lets every detection and update
 in flight reach the table. It then reads and clears the 4,096 slots in
 ascending order, at most one per cycle and only while the output has room, and
@@ -206,7 +211,8 @@ address   name          access reset        content
 0x00      ID            RO     0x564F5801   block identifier
 0x01      CONTROL       RW     0            bit 0 FORCE_SWEEP: write 1 to request a
                                             sweep; reads 1 until the sweep starts
-                                            and then clears itself
+                                            and then clears itself. Writing 0 has
+                                            no effect
 0x02      STATUS        RO     0            bit 0 SWEEPING, bit 1 SHADOW_COMMITTED,
                                             bit 2 GEOMETRY_VALID (a set has been
                                             committed since reset)
@@ -242,7 +248,11 @@ committed                                    swap and the drain of the old set
 a counter read while it counts               returns its value at one cycle of the access;
                                              a later read never returns less (modulo 2**32)
 a ``CONTROL.FORCE_SWEEP`` write while a      the request stays set and runs one more sweep
-sweep runs                                   after the current one
+sweep runs                                   right after the current one. When the current
+                                             sweep was started by a frame-start beat, the
+                                             forced sweep also runs before that beat is
+                                             admitted, so the beat opens frame 1 of the
+                                             window after the forced sweep
 a write of ``FRAMES`` below ``FRAME_COUNT``  the next frame-start beat completes the window
 any transfer during either reset             not taken, see below
 ============================================ =====================================================

@@ -71,17 +71,21 @@ L2    two partial products, range[6:0] x ray and range[13:7] x ray
 L3    their sum, the 42-bit product
 L4    floor to 8 fractional bits (arithmetic shift by 6), add the origin,
       grid test
-L5    key, slot and bank registered; out-of-grid points dropped and counted
+L5    key and bank registered; out-of-grid points dropped and counted
 ===== ===================================================================
 
 The ray is exact at 28 bits: the largest magnitude is
 2^19 x (1 + 127 + 31) < 2^27. The product of a 14-bit range and the ray
 needs 42 bits, so neither overflows and no saturation rule is needed.
 
-D0 to L5 stall together on a registered flag from the update file. The flag
-is raised while the free entries still cover every detection in D0 to L5
-(two per stage, twelve at most), so a full file never loses a detection
-(review finding DR-3).
+D0 to L5 stall together on a registered flag from the update file, so a full
+file never loses a detection (review finding DR-3). Because the stages hold
+together, only the pair in L5 ever needs an entry in the cycle after the flag
+is formed. The flag is therefore set for cycle n+1 when the entries free at the
+start of cycle n, less the keys taken in cycle n, are fewer than two. The
+plan's rule (free entries covering all twelve detections in D0 to L5) is also
+safe, but it left about half the entries unused. The Murphi model of the
+update file checks the rule used (Enza-VOX model checking).
 
 Update file
 ~~~~~~~~~~~
@@ -93,7 +97,10 @@ one new voxel allocate one entry with count two. Misses allocate free entries.
 Counts are 10 bits and saturate at 1,023 (DR-9).
 
 Up to two entries drain a cycle, oldest first, each only against a credit of
-its bank. The file keeps a credit counter per bank, one per place in that
+its bank. The two entries are chosen in one cycle from registered state and
+leave in the next, so an entry can drain from the cycle after its allocation.
+An entry that is chosen takes no more hits, and a key equal to its key
+allocates a new entry. The file keeps a credit counter per bank, one per place in that
 bank's input queue, debits up to two a cycle and gets one back when the bank
 pops (DR-5). The queue is deep enough to cover the credit round trip (R1, R2
 and the return register), so one bank can still take an update every cycle.
@@ -119,13 +126,18 @@ n     B0          request (word, tag, delta, probe offset) drives the read
                   port, which latches at edge n+1
 n+1   B1          the SRAM reads; ``A_DOUT`` is captured at edge n+2 in
                   flops at the macro's pins
-n+2   B2          compare, forward, increment; drive the write port, which
-                  latches at edge n+3
+n+2   B2          compare, forward, increment; the write is loaded into the
+                  W flops at edge n+3
+n+3   W           the W flops drive the write port, which latches at edge n+4
 ===== =========== ==========================================================
 
-A read therefore misses the writes latched at edges n+1 and n+2. Both are
-forwarded to B2 by address, the younger one straight from the previous
-cycle's B2 result (the one-cycle forward of requirement 9, DR-2). A hit needs
+Every SRAM input comes straight from a flop, so that the delay cells of DR-8
+sit on short, fixed paths. The write therefore latches one edge later than in
+the architecture plan, and a read misses three writes: those latched on its
+own edge and on the two after it. They are held in the forward registers W2,
+W1 and W and forwarded to B2 by address, the youngest matching one winning.
+W is loaded from the previous cycle's B2 result, which is the one-cycle
+forward of requirement 9 (DR-2, DR-17). A hit needs
 the valid bit, an equal tag and a stored offset equal to the request's probe
 offset, because neighbouring voxels along x share a tag (DR-1). Any other
 occupied word sends the request back into B0 at the next word with offset
