@@ -1,6 +1,6 @@
 // Enza-VOX coincidence voxelizer top level.
 module enza_vox #(
-  parameter int UPDATE_ENTRIES = 24
+  parameter int UPDATE_ENTRIES = 16
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,

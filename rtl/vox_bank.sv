@@ -104,12 +104,16 @@ module vox_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int place = 0; place < DEPTH; place++) begin
-      if ((push_valid[0] || push_valid[1]) && (queue_tail == 3'(place))) begin
-        queue_data[place] <= first_push;
-      end else if (push_valid[0] && push_valid[1] && (tail_next == 3'(place))) begin
-        queue_data[place] <= {push_word[1], push_tag[1], push_count[1]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_data <= '0;
+    end else begin
+      for (int place = 0; place < DEPTH; place++) begin
+        if ((push_valid[0] || push_valid[1]) && (queue_tail == 3'(place))) begin
+          queue_data[place] <= first_push;
+        end else if (push_valid[0] && push_valid[1] && (tail_next == 3'(place))) begin
+          queue_data[place] <= {push_word[1], push_tag[1], push_count[1]};
+        end
       end
     end
   end
@@ -192,8 +196,13 @@ module vox_bank #(
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    if (retry) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_word <= 9'd0;
+      b0_tag <= 12'd0;
+      b0_offset <= 2'd0;
+      b0_delta <= 10'd0;
+    end else if (retry) begin
       b0_word <= b2_word + 9'd1;
       b0_tag <= b2_tag;
       b0_offset <= b2_offset + 2'd1;
@@ -222,23 +231,39 @@ module vox_bank #(
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    b1_word <= b0_word;
-    b1_tag <= b0_tag;
-    b1_offset <= b0_offset;
-    b1_delta <= b0_delta;
-    b2_word <= b1_word;
-    b2_tag <= b1_tag;
-    b2_offset <= b1_offset;
-    b2_delta <= b1_delta;
-    b2_forward[0] <= (b1_word == b2_word);
-    b2_forward[1] <= (b1_word == w_word);
-    b2_forward[2] <= (b1_word == w1_word);
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b1_word <= 9'd0;
+      b1_tag <= 12'd0;
+      b1_offset <= 2'd0;
+      b1_delta <= 10'd0;
+      b2_word <= 9'd0;
+      b2_tag <= 12'd0;
+      b2_offset <= 2'd0;
+      b2_delta <= 10'd0;
+      b2_forward <= 3'b000;
+    end else begin
+      b1_word <= b0_word;
+      b1_tag <= b0_tag;
+      b1_offset <= b0_offset;
+      b1_delta <= b0_delta;
+      b2_word <= b1_word;
+      b2_tag <= b1_tag;
+      b2_offset <= b1_offset;
+      b2_delta <= b1_delta;
+      b2_forward[0] <= (b1_word == b2_word);
+      b2_forward[1] <= (b1_word == w_word);
+      b2_forward[2] <= (b1_word == w1_word);
+    end
   end
 
   // READ CAPTURE
-  always_ff @(posedge bank_clk) begin
-    read_word <= read_data[24:0];
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= 25'd0;
+    end else begin
+      read_word <= read_data[24:0];
+    end
   end
 
   // WRITE PORT AND HISTORY
@@ -254,12 +279,20 @@ module vox_bank #(
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    w_word <= clearing ? clear_word : b2_word;
-    w_data <= clearing ? 25'd0 : write_data;
-    w1_word <= w_word;
-    w1_data <= w_data;
-    w2_data <= w1_data;
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_word <= 9'd0;
+      w_data <= 25'd0;
+      w1_word <= 9'd0;
+      w1_data <= 25'd0;
+      w2_data <= 25'd0;
+    end else begin
+      w_word <= clearing ? clear_word : b2_word;
+      w_data <= clearing ? 25'd0 : write_data;
+      w1_word <= w_word;
+      w1_data <= w_data;
+      w2_data <= w1_data;
+    end
   end
 
   // CLEAR AFTER RESET
@@ -306,9 +339,14 @@ module vox_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_key <= {word_tag, {3'(BANK), home} ^ word_tag};
-    return_count <= word_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_key <= 24'd0;
+      return_count <= 10'd0;
+    end else begin
+      return_key <= {word_tag, {3'(BANK), home} ^ word_tag};
+      return_count <= word_count;
+    end
   end
 
   assign idle = !clearing && queue_empty && !b0_valid && !b1_valid && !b2_valid && !w_valid && !return_valid;

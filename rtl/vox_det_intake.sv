@@ -44,8 +44,12 @@ module vox_det_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pin_data <= {det_data[55], det_data[53:0]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_data <= 55'd0;
+    end else begin
+      pin_data <= {det_data[55], det_data[53:0]};
+    end
   end
 
   assign taken = pin_valid && pin_ready;
@@ -92,8 +96,10 @@ module vox_det_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else if (skid_push) begin
       skid_data[skid_tail] <= pin_data;
     end
   end
@@ -133,8 +139,10 @@ module vox_det_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d0_slot <= '0;
+    end else if (skid_pop) begin
       d0_slot <= {skid_out[54:27], skid_out[25:0]};
     end else if (bypass) begin
       d0_slot <= {pin_data[54:27], pin_data[25:0]};

@@ -39,11 +39,18 @@ module vox_drain_router (
 
     assign key = drain_key[port];
 
-    always_ff @(posedge clk) begin
-      r1_bank[port] <= key[11:9] ^ key[23:21];
-      r1_word[port] <= key[8:0] ^ key[20:12];
-      r1_tag[port] <= key[23:12];
-      r1_count[port] <= drain_count[port];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r1_bank[port] <= 3'd0;
+        r1_word[port] <= 9'd0;
+        r1_tag[port] <= 12'd0;
+        r1_count[port] <= 10'd0;
+      end else begin
+        r1_bank[port] <= key[11:9] ^ key[23:21];
+        r1_word[port] <= key[8:0] ^ key[20:12];
+        r1_tag[port] <= key[23:12];
+        r1_count[port] <= drain_count[port];
+      end
     end
   end
 
@@ -59,10 +66,16 @@ module vox_drain_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    push_word <= r1_word;
-    push_tag <= r1_tag;
-    push_count <= r1_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_word <= '0;
+      push_tag <= '0;
+      push_count <= '0;
+    end else begin
+      push_word <= r1_word;
+      push_tag <= r1_tag;
+      push_count <= r1_count;
+    end
   end
 
   assign credit_return = bank_credit_return;

@@ -41,8 +41,12 @@ module vox_geometry (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pin_data <= geo_data[23:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_data <= 24'd0;
+    end else begin
+      pin_data <= geo_data[23:0];
+    end
   end
 
   assign taken = pin_valid && pin_ready;
@@ -98,8 +102,10 @@ module vox_geometry (
     );
 
     for (genvar word = 0; word < 12; word++) begin : gen_word
-      always_ff @(posedge set_clk) begin
-        if (word_count == word) begin
+      always_ff @(posedge set_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_data[word] <= 24'd0;
+        end else if (word_count == word) begin
           word_data[word] <= pin_data;
         end
       end

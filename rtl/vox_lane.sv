@@ -144,10 +144,16 @@ module vox_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    l1_set <= in_set;
-    l1_range <= in_range;
-    l1_ray <= ray;
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1_set <= 1'b0;
+      l1_range <= 14'd0;
+      l1_ray <= '0;
+    end else begin
+      l1_set <= in_set;
+      l1_range <= in_range;
+      l1_ray <= ray;
+    end
   end
 
   // L2 RANGE PRODUCT IN CARRY-SAVE FORM
@@ -182,9 +188,14 @@ module vox_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    l2_set <= l1_set;
-    l2_partial <= partial_product;
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l2_set <= 1'b0;
+      l2_partial <= '0;
+    end else begin
+      l2_set <= l1_set;
+      l2_partial <= partial_product;
+    end
   end
 
   // L3 PRODUCT
@@ -204,9 +215,14 @@ module vox_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    l3_set <= l2_set;
-    l3_product <= product;
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l3_set <= 1'b0;
+      l3_product <= '0;
+    end else begin
+      l3_set <= l2_set;
+      l3_product <= product;
+    end
   end
 
   // L4 ORIGIN AND GRID TEST
@@ -236,10 +252,16 @@ module vox_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    l4_set <= l3_set;
-    l4_in_grid <= &axis_in_grid;
-    l4_key <= {position[2][13:8], position[1][16:8], position[0][16:8]};
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l4_set <= 1'b0;
+      l4_in_grid <= 1'b0;
+      l4_key <= 24'd0;
+    end else begin
+      l4_set <= l3_set;
+      l4_in_grid <= &axis_in_grid;
+      l4_key <= {position[2][13:8], position[1][16:8], position[0][16:8]};
+    end
   end
 
   // L5 KEY AND BANK
@@ -251,9 +273,14 @@ module vox_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    out_key <= l4_key;
-    out_bank <= l4_key[11:9] ^ l4_key[23:21];
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_key <= 24'd0;
+      out_bank <= 3'd0;
+    end else begin
+      out_key <= l4_key;
+      out_bank <= l4_key[11:9] ^ l4_key[23:21];
+    end
   end
 
   assign out_valid = l5_valid;

@@ -123,8 +123,12 @@ module vox_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_word <= slot[8:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= 9'd0;
+    end else begin
+      read_word <= slot[8:0];
+    end
   end
 
   // MERGE OF BANK RETURNS
@@ -158,9 +162,14 @@ module vox_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    merge_key <= any_key;
-    merge_count <= any_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_key <= 24'd0;
+      merge_count <= 10'd0;
+    end else begin
+      merge_key <= any_key;
+      merge_count <= any_count;
+    end
   end
 
   // THRESHOLD COMPARE
@@ -203,8 +212,13 @@ module vox_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
+  // Every return is written at the tail and only an emit advances it, which
+  // keeps the threshold compare off the write enables. The return holds a
+  // reserved place, so the tail place is always free.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_data <= '0;
+    end else if (merge_valid) begin
       fifo_data[fifo_tail] <= {merge_count, merge_key};
     end
   end
@@ -220,8 +234,10 @@ module vox_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vox_data <= 64'd0;
+    end else if (fifo_pop) begin
       vox_data <= {sweep_window, fifo_data[fifo_head]};
     end
   end

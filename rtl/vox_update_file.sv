@@ -1,6 +1,6 @@
 // Update file: associative merge of both lanes' hits, oldest-first drain against per-bank credits.
 module vox_update_file #(
-  parameter int ENTRIES = 24,
+  parameter int ENTRIES = 16,
   parameter int CREDITS = 5                      // places in each bank's input queue
 ) (
   input  logic        clk,
@@ -17,8 +17,10 @@ module vox_update_file #(
   output logic [1:0][23:0] drain_key,
   output logic [1:0][9:0]  drain_count,
   input  logic [7:0]  credit_return,
-  output logic        empty
+  output logic        empty                      // registered, no entry is valid in this cycle
 );
+
+  localparam int WIDTH = 2 ** $clog2(ENTRIES);   // reduction trees pad to a power of two
 
   // ENTRIES
   logic [ENTRIES-1:0]            entry_valid;
@@ -31,7 +33,6 @@ module vox_update_file #(
   logic [1:0][ENTRIES-1:0] fire;                 // one-hot, zero when idle
   logic [1:0]              fire_valid;
   logic [1:0][2:0]         fire_bank;
-  logic [1:0][4:0]         fire_index;
   logic [ENTRIES-1:0]      draining;
 
   assign draining = fire[0] | fire[1];
@@ -59,29 +60,43 @@ module vox_update_file #(
   assign allocate[1] = take[1] && !hit[1] && !(take[0] && same_key);
 
   // FREE ENTRIES
-  logic [ENTRIES-1:0] free_first;
-  logic [ENTRIES-1:0] free_second;
+  // Lane 0 gets the lowest free entry and lane 1 the highest. Keys are taken
+  // only while the room flag is clear, and then at least two entries are free,
+  // so the two picks never coincide when both lanes are taken.
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] free_low;
+  logic [ENTRIES-1:0] free_high;
 
-  always_comb begin
-    logic seen_one;
-    logic seen_two;
-    seen_one = 1'b0;
-    seen_two = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_first[entry] = !entry_valid[entry] && !seen_one;
-      free_second[entry] = !entry_valid[entry] && seen_one && !seen_two;
-      seen_two = seen_two || (seen_one && !entry_valid[entry]);
-      seen_one = seen_one || !entry_valid[entry];
+  assign free = ~entry_valid;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_free
+    if (entry == 0) begin : gen_bottom
+      assign free_low[entry] = free[entry];
+    end else begin : gen_above
+      assign free_low[entry] = free[entry] && !(|free[entry-1:0]);
+    end
+
+    if (entry == ENTRIES - 1) begin : gen_top
+      assign free_high[entry] = free[entry];
+    end else begin : gen_below
+      assign free_high[entry] = free[entry] && !(|free[ENTRIES-1:entry+1]);
     end
   end
 
   // ENTRY WRITES
+  // The key, bank and first count go into the lane's free entry whenever the
+  // lane is taken, hit or not. An entry that is not valid holds don't-care
+  // data, so only the valid bit and the age order wait for the compare.
+  logic [ENTRIES-1:0] load_first;
+  logic [ENTRIES-1:0] load_second;
   logic [ENTRIES-1:0] write_first;
   logic [ENTRIES-1:0] write_second;
   logic [9:0]         first_count;
 
-  assign write_first = free_first & {ENTRIES{allocate[0]}};
-  assign write_second = free_second & {ENTRIES{allocate[1]}};
+  assign load_first = free_low & {ENTRIES{take[0]}};
+  assign load_second = free_high & {ENTRIES{take[1]}};
+  assign write_first = free_low & {ENTRIES{allocate[0]}};
+  assign write_second = free_high & {ENTRIES{allocate[1]}};
   assign first_count = (take[1] && same_key) ? 10'd2 : 10'd1;
 
   // Both saturated sums are formed from the entry flops alone, so the late hit
@@ -105,12 +120,17 @@ module vox_update_file #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_first[entry]) begin
+    // Loads go to free entries and hits to valid ones, so the branches never meet
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_key[entry] <= 24'd0;
+        entry_bank[entry] <= 3'd0;
+        entry_count[entry] <= 10'd0;
+      end else if (load_first[entry]) begin
         entry_key[entry] <= lane_key[0];
         entry_bank[entry] <= lane_bank[0];
         entry_count[entry] <= first_count;
-      end else if (write_second[entry]) begin
+      end else if (load_second[entry]) begin
         entry_key[entry] <= lane_key[1];
         entry_bank[entry] <= lane_bank[1];
         entry_count[entry] <= 10'd1;
@@ -155,17 +175,36 @@ module vox_update_file #(
     return !entry_older[pair(second, first)];
   endfunction
 
+  // Exactly one bit set, as a balanced tree of (one, two or more) pairs
+  function automatic logic single(input logic [ENTRIES-1:0] bits);
+    logic [WIDTH-1:0] one;
+    logic [WIDTH-1:0] two;
+    one = WIDTH'(bits);
+    two = '0;
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      for (int base = 0; base < WIDTH; base = base + 2 * span) begin
+        two[base] = two[base] || two[base + span] || (one[base] && one[base + span]);
+        one[base] = one[base] || one[base + span];
+      end
+    end
+    return one[0] && !two[0];
+  endfunction
+
   // CREDITS
   // The select sees the credits after this cycle's debits and return, so a
   // credit comes back into use two cycles after the bank pops.
   logic [7:0][2:0] credit;
   logic [7:0][2:0] credit_next;
+  logic [7:0]      credit_one;                   // at least one credit left for this cycle's select
+  logic [7:0]      credit_two;                   // at least two
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_credit
     logic [1:0] debit;
 
     assign debit = 2'(fire_valid[0] && (fire_bank[0] == bank[2:0])) + 2'(fire_valid[1] && (fire_bank[1] == bank[2:0]));
     assign credit_next[bank] = credit[bank] - 3'(debit) + 3'(credit_return[bank]);
+    assign credit_one[bank] = (credit_next[bank] != 3'd0);
+    assign credit_two[bank] = (credit_next[bank] >= 3'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -179,54 +218,48 @@ module vox_update_file #(
   // DRAIN SELECT
   // The two oldest entries with a credit fire in the next cycle. The second
   // may go to the same bank when the first leaves it a credit.
+  //
+  // Both picks are formed side by side. An eligible entry behind an older
+  // eligible entry of its own bank, when that bank has one credit, cannot
+  // fire in this cycle and is set aside. The second pick is then the entry
+  // with exactly one older entry among those left.
   logic [ENTRIES-1:0] eligible;
-  logic [ENTRIES-1:0] eligible_second;
+  logic [ENTRIES-1:0] effective;
   logic [ENTRIES-1:0] select_first;
   logic [ENTRIES-1:0] select_second;
   logic [2:0]         select_bank;
   logic [2:0]         second_bank;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_eligible
-    assign eligible[entry] = entry_valid[entry] && !draining[entry] && (credit_next[entry_bank[entry]] != 3'd0);
+    assign eligible[entry] = entry_valid[entry] && !draining[entry] && credit_one[entry_bank[entry]];
   end
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_first[entry] = eligible[entry];
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry) begin
-          select_first[entry] = select_first[entry] && !(eligible[other] && older(other, entry));
-        end
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_select
+    logic [ENTRIES-1:0] ahead;                   // older entries, from the age matrix
+    logic [ENTRIES-1:0] same_bank;
+    logic [ENTRIES-1:0] ahead_effective;
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : gen_other
+      if (other == entry) begin : gen_self
+        assign ahead[other] = 1'b0;
+        assign same_bank[other] = 1'b0;
+      end else begin : gen_pair
+        assign ahead[other] = older(other, entry);
+        assign same_bank[other] = (entry_bank[other] == entry_bank[entry]);
       end
     end
+
+    assign effective[entry] = eligible[entry] && !((|(eligible & ahead & same_bank)) && !credit_two[entry_bank[entry]]);
+    assign ahead_effective = effective & ahead;
+    assign select_first[entry] = eligible[entry] && !(|(eligible & ahead));
+    assign select_second[entry] = effective[entry] && single(ahead_effective);
   end
 
   always_comb begin
     select_bank = 3'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_bank = select_bank | (entry_bank[entry] & {3{select_first[entry]}});
-    end
-  end
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_eligible_second
-    assign eligible_second[entry] = eligible[entry] && !select_first[entry]
-                                 && ((entry_bank[entry] != select_bank) || (credit_next[entry_bank[entry]] >= 3'd2));
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_second[entry] = eligible_second[entry];
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry) begin
-          select_second[entry] = select_second[entry] && !(eligible_second[other] && older(other, entry));
-        end
-      end
-    end
-  end
-
-  always_comb begin
     second_bank = 3'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      select_bank = select_bank | (entry_bank[entry] & {3{select_first[entry]}});
       second_bank = second_bank | (entry_bank[entry] & {3{select_second[entry]}});
     end
   end
@@ -239,55 +272,71 @@ module vox_update_file #(
     end else begin
       fire[0] <= select_first;
       fire[1] <= select_second;
-      fire_valid[0] <= (select_first != '0);
-      fire_valid[1] <= (select_second != '0);
+      fire_valid[0] <= |select_first;
+      fire_valid[1] <= |select_second;
       fire_bank[0] <= select_bank;
       fire_bank[1] <= second_bank;
     end
   end
 
-  always_ff @(posedge clk) begin
-    fire_index[0] <= 5'd0;
-    fire_index[1] <= 5'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (select_first[entry]) begin
-        fire_index[0] <= 5'(entry);
-      end
-      if (select_second[entry]) begin
-        fire_index[1] <= 5'(entry);
+  // DRAIN PORTS
+  // One-hot AND-OR by the fire vectors, zero when a port is idle
+  always_comb begin
+    drain_key = '0;
+    drain_count = '0;
+    for (int port = 0; port < 2; port++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        drain_key[port] = drain_key[port] | (entry_key[entry] & {24{fire[port][entry]}});
+        drain_count[port] = drain_count[port] | (entry_count[entry] & {10{fire[port][entry]}});
       end
     end
   end
 
-  // DRAIN PORTS
-  for (genvar port = 0; port < 2; port++) begin : gen_drain
-    assign drain_valid[port] = fire_valid[port];
-    assign drain_key[port] = entry_key[fire_index[port]];
-    assign drain_count[port] = entry_count[fire_index[port]];
-  end
+  assign drain_valid = fire_valid;
 
   // ROOM FLAG
-  // Entries free at the start of the cycle less the keys taken in it
-  logic [5:0] free_count;
-  logic [5:0] free_floor;
+  // Set for the next cycle when the entries free at the start of this one,
+  // less the keys taken in it, are fewer than two. Keys are only taken while
+  // the flag is clear, so at least two entries are free whenever they are.
+  // The free count saturates at four, which is all the test needs.
+  logic [2:0] free_count;
+  logic [1:0] taken_count;
 
   always_comb begin
-    free_count = 6'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_count = free_count + 6'(!entry_valid[entry]);
+    logic [WIDTH-1:0]      free_padded;
+    logic [WIDTH-1:0][2:0] partial;
+    free_padded = WIDTH'(free);
+    for (int entry = 0; entry < WIDTH; entry++) begin
+      partial[entry] = 3'(free_padded[entry]);
     end
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      for (int base = 0; base < WIDTH; base = base + 2 * span) begin
+        partial[base] = (4'(partial[base]) + 4'(partial[base + span]) >= 4'd4) ? 3'd4 : partial[base] + partial[base + span];
+      end
+    end
+    free_count = partial[0];
   end
 
-  assign free_floor = free_count - 6'(take[0]) - 6'(take[1]);
+  assign taken_count = 2'(take[0]) + 2'(take[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
     end else begin
-      stall <= (free_floor < 6'd2);
+      stall <= (free_count < 3'd2 + 3'(taken_count));
     end
   end
 
-  assign empty = (entry_valid == '0);
+  // EMPTY FLAG
+  // A taken key always leaves a valid entry, by a hit or an allocation, so
+  // the file is empty in the next cycle exactly when no key is taken and
+  // every valid entry drains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !take[0] && !take[1] && ((entry_valid & ~draining) == '0);
+    end
+  end
 
 endmodule
