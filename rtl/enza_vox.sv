@@ -38,7 +38,7 @@ module enza_vox #(
   output logic [7:0]  scan_out
 );
 
-  localparam int QUEUE_DEPTH = 5;          // covers the five-cycle credit round trip
+  localparam int QUEUE_DEPTH = 6;          // covers the six-cycle credit round trip
 
   // RESETS
   logic core_rst_n;

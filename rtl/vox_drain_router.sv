@@ -78,7 +78,17 @@ module vox_drain_router (
     end
   end
 
-  assign credit_return = bank_credit_return;
+  // RETURN REGISTER
+  // The banks sit up to 1.5 mm east of the update file, so each credit crosses
+  // the die in a cycle of its own before it reaches the drain select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 8'd0;
+    end else begin
+      credit_return <= bank_credit_return;
+    end
+  end
+
   assign empty = (r1_valid == 2'b00) && (push_valid == '0);
 
 endmodule
