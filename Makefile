@@ -1,0 +1,49 @@
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+WORK_HOME := $(CURDIR)/build/orfs
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/enza_vox/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/enza_vox/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place place-report ci-flow
+
+# FLOW
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Placed timing at the slow corner by unit, and the layout picture in runs/
+place-report:
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=flow/enza_vox.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
+		| tee $(REPORTS)/timing_by_unit.txt
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
+
+# CI
+# The flow through global placement, its own checks on the placed database in
+# both sign-off modes, sign-off's early run and the floorplan targets.
+PLACED := $(RESULTS)/3_3_place_gp.odb
+
+ci-flow:
+	$(ORFS) 3_3_place_gp
+	CHECK_ODB=$(PLACED) CHECK_SDC=flow/enza_vox.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/check_flow.tcl
+	CHECK_ODB=$(PLACED) CHECK_SDC=flow/enza_vox_shift.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/check_flow.tcl
+	signoff run signoff/enza_vox.toml --early $(PLACED)
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -python flow/check_floorplan.py \
+		--odb $(PLACED) --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk

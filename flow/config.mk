@@ -1,0 +1,79 @@
+# DESIGN
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = enza_vox
+export DESIGN_NICKNAME  = enza_vox
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# The RTL list is design.json's, so the flow and sign-off read the same files.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE         = $(FLOW_SCRIPTS)/enza_vox_flow.sdc
+
+# Hooks read the SDC again after the clock tree, when SDC_FILE is no longer set.
+export DESIGN_SDC       = $(FLOW_SCRIPTS)/enza_vox_flow.sdc
+export DESIGN_FLOW_DIR  = $(FLOW_SCRIPTS)
+
+# MACROS
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# REPORTS
+# The stock metrics take two to three minutes a stage at this size. Placed
+# timing is read with timing_by_unit.tcl instead.
+export SKIP_REPORT_METRICS = 1
+
+# CORNERS
+# Synthesis maps against the slow corner, where the period is judged. Every
+# OpenROAD stage loads both corners, so repair sees setup at slow and hold at fast.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 8510
+export REMOVE_ABC_BUFFERS      = 1
+
+# FLOORPLAN
+# The outline, macro sites, fence and pin sites come from floorplan.py, which
+# the floorplan hook runs on the synthesized netlist.
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
+export POST_TAPCELL_TCL    = $(FLOW_SCRIPTS)/fence.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/fence_release.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply.tcl
+
+# CLOCK TREE
+# The leaves stay within the kit's fanout limit of 8.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl

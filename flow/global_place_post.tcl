@@ -1,0 +1,9 @@
+# AFTER GLOBAL PLACEMENT
+# The read capture flops move first, so that the chains are stitched through
+# them where they will stay.
+source $::env(DESIGN_FLOW_DIR)/capture_flops.tcl
+source $::env(DESIGN_FLOW_DIR)/fence_buffers.tcl
+source $::env(DESIGN_FLOW_DIR)/scan_stitch.tcl
+
+# Port buffers and the placer's own buffers came in after the grid was built.
+global_connect

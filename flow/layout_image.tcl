@@ -1,0 +1,16 @@
+read_db $::env(IMAGE_ODB)
+
+# MACROS AND CELL DENSITY
+# At 450 pixels across the cells are too small to draw one by one.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_heatmap Placement rebuild
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $micron}]
+set height [expr {double([[$block getDieArea] yMax]) / $micron}]
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 450.0}] $::env(IMAGE_PNG)
