@@ -16,6 +16,7 @@ module tb_enza_vox;
   localparam int CLEAR_CYCLES   = 512;  // ready stays low at least this long after rst_n rises
   localparam int READY_CYCLES   = 530;  // and rises within this many cycles
   localparam int SWEEP_STALL    = 4000; // det_ready low this long after a trigger means a sweep ran
+  localparam int READY_LOW_LIMIT = 40000; // longer than two sweeps with the output ready 40% of cycles
   localparam int CFG_WAIT_LIMIT = 20000;
   localparam real ACK_GRACE_NS  = 66.0; // an acknowledge already in the cfg_clk synchronizer when rst_n falls
 
@@ -244,6 +245,75 @@ module tb_enza_vox;
       end
     endfunction
 
+    // Geometry that puts a detection at voxel (range * col, range * row, range)
+    static function automatic packet_t scaled_packet();
+      return make_packet('{128, 128, 128}, '{0, 0, 16384}, '{16384, 0, 0}, '{0, 16384, 0});
+    endfunction
+
+    // True when no slot within three words of this one, in its bank, is taken yet
+    static function automatic bit home_clear(input int slot, ref bit taken [int]);
+      for (int d = -3; d <= 3; d++)
+        if (taken.exists((slot & 'he00) | ((slot + d) & 'h1ff))) return 0;
+      return 1;
+    endfunction
+
+    // Two detections of the scaled geometry whose keys differ in key bit b alone, on homes at
+    // least four words from every home taken so far, so that neither ever probes
+    static function automatic bit bit_pair(input int b, ref bit taken [int], output logic [27:0] first,
+                                           output logic [27:0] second);
+      packet_t packet = scaled_packet();
+      for (int tries = 0; tries < 2000; tries++) begin
+        int row = $urandom_range(31);
+        int col = $urandom_range(127);
+        int key0;
+        int key1;
+        if (b < 7) begin
+          first = detection(row, col, 1);
+          second = detection(row, col ^ (1 << b), 1);
+        end
+        else if (b < 9) begin
+          first = detection(row, col, 4);
+          second = detection(row, col ^ (1 << (b - 2)), 4);
+        end
+        else if (b < 14) begin
+          first = detection(row, col, 1);
+          second = detection(row ^ (1 << (b - 9)), col, 1);
+        end
+        else if (b < 18) begin
+          col = col % 32;
+          first = detection(row, col, 16);
+          second = detection(row ^ (1 << (b - 13)), col, 16);
+        end
+        else begin
+          first = detection(0, 0, col % 64);
+          second = detection(0, 0, (col % 64) ^ (1 << (b - 18)));
+        end
+        key0 = project(packet, first);
+        key1 = project(packet, second);
+        if (key0 < 0 || key1 < 0 || (key0 ^ key1) != (1 << b)) return 0;
+        if (home_clear(fold(key0), taken) && home_clear(fold(key1), taken) && fold(key0) != fold(key1)) begin
+          taken[fold(key0)] = 1;
+          taken[fold(key1)] = 1;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Detections of the scaled geometry in one bank, each on a home clear of all others
+    static function automatic void spaced_in_bank(input int bank, input int count, ref bit taken [int],
+                                                  ref logic [27:0] slots [$]);
+      packet_t packet = scaled_packet();
+      for (int tries = 0; tries < 100000 && slots.size() < count; tries++) begin
+        logic [27:0] slot = detection($urandom_range(31), $urandom_range(127), $urandom_range(1, 7));
+        int key = project(packet, slot);
+        if (key >= 0 && (fold(key) >> 9) == bank && home_clear(fold(key), taken)) begin
+          taken[fold(key)] = 1;
+          slots.push_back(slot);
+        end
+      end
+    endfunction
+
     // Every voxel of a box whose slot lies in [first, first + count)
     static function automatic void box_voxels_in_slots(input int x0, input int y0, input int z0, input int first,
                                                        input int count, ref int keys [$]);
@@ -427,17 +497,25 @@ module tb_enza_vox;
   // DETECTION SOURCE AND MONITOR
   logic [55:0] det_queue [$];
   int          det_idle_pct = 0;
+  longint      take_count = 0;        // beats accepted at the port, discarded ones included
+  longint      last_take_cycle = 0;
 
   always @(posedge clk) begin
     if (det_valid && det_ready) begin
       if (!rst_n) fail("detection beat taken during rst_n");
       else take_beat(det_data);
       void'(det_queue.pop_front());
+      take_count++;
+      last_take_cycle = cycle;
     end
 
     if (rst_n && !det_ready) det_low_run++;
     else det_low_run = 0;
     if (sweep_pending && det_low_run >= SWEEP_STALL) long_stall_seen = 1;
+    if (det_low_run == READY_LOW_LIMIT) begin
+      fail($sformatf("det_ready low for %0d cycles, so a sweep or a stall never ends", READY_LOW_LIMIT));
+      finish_run();
+    end
 
     if (det_queue.size() == 0) det_valid <= 1'b0;
     else if ((det_valid && !det_ready) || $urandom_range(99) >= det_idle_pct) begin
@@ -468,6 +546,7 @@ module tb_enza_vox;
 
   // VOXEL SINK AND MONITOR
   int          vox_ready_pct = 100;
+  int          vox_ready_every = 0;   // when set, vox_ready is high one cycle in this many
   bit          vox_hold;
   logic [63:0] vox_data_held;
 
@@ -489,7 +568,8 @@ module tb_enza_vox;
         if (vox_idle_run >= 16) vox_quiet_required = 1;
       end
     end
-    vox_ready <= $urandom_range(99) < vox_ready_pct;
+    if (vox_ready_every > 0) vox_ready <= cycle % vox_ready_every == 0;
+    else vox_ready <= $urandom_range(99) < vox_ready_pct;
   end
 
   // RESET AND CLEAR
@@ -1103,12 +1183,15 @@ module tb_enza_vox;
       $display("workload: %0d voxels placed otherwise than in the expected file, each free to move among colliding voxels",
                reordered_voxels);
     $display("FIGURE sustained_rate %0.4f", real'(detections_taken) / real'(active_cycles));
+    if (active_cycles <= 0 || real'(detections_taken) / real'(active_cycles) < 1.6)
+      fail("the workload was taken at less than 1.6 detections a cycle between sweeps");
     $display("FIGURE cycles %0d", last_voxel_cycle - first_beat_cycle + 1);
   endtask
 
   // merge: back-to-back hits on one voxel in one lane and in both, hits 1 to 8 beats apart with
   // other banks and with the same bank in between (DR-2), alternating lanes, tag-sharing neighbours
-  // close together, saturation at 1022, 1023, 1024 and 1100 hits while probe storms hold the bank back (DR-9)
+  // close together, saturation at 1022, 1023, 1024 and 1100 hits while probe storms hold the bank back (DR-9),
+  // keys one bit apart meeting in the file for each of the 24 key bits
   task automatic test_merge();
     int p;
     int q;
@@ -1195,6 +1278,43 @@ module tb_enza_vox;
     repeat (256) send_beat(at_key(hot[2]), at_key(hot[3]));
     repeat (383) send_beat(at_key(hot[3]), at_key(hot[3]));
     checkpoint("merge: saturation");
+
+    // keys that differ in one bit, for each of the 24 bits and in both orders: the first waits in
+    // the file behind a backlog of its own bank when the second arrives in lane 1, then both meet
+    // in one beat with the lanes swapped
+    begin
+      bit taken_homes [int];
+      logic [27:0] pair [24][2];
+      logic [27:0] backlog [8][$];
+      int next [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      packet_t scaled = Grid::scaled_packet();
+
+      for (int b = 0; b < 24; b++)
+        if (!Grid::bit_pair(b, taken_homes, pair[b][0], pair[b][1])) fail($sformatf("testbench error: no voxels for key bit %0d", b));
+      for (int bank = 0; bank < 8; bank++) begin
+        Grid::spaced_in_bank(bank, 40, taken_homes, backlog[bank]);
+        if (backlog[bank].size() < 40) fail($sformatf("testbench error: too few backlog voxels in bank %0d", bank));
+      end
+
+      send_packet(scaled);
+      send_start(NO_DETECTION, NO_DETECTION);
+      for (int b = 0; b < 24; b++)
+        for (int order = 0; order < 2; order++) begin
+          logic [27:0] held = pair[b][order];
+          logic [27:0] other = pair[b][1 - order];
+          int bank = fold(project(scaled, held)) >> 9;
+          logic [27:0] fill [29];
+          foreach (fill[i]) fill[i] = backlog[bank][(next[bank] + i) % backlog[bank].size()];
+          next[bank] += 29;
+          for (int i = 0; i < 12; i++) send_beat(fill[2 * i], fill[2 * i + 1]);
+          send_beat(held, fill[24]);
+          send_beat(fill[25], other);
+          send_beat(fill[26], fill[27]);
+          send_beat(fill[28], other);
+          send_beat(other, held);
+        end
+      checkpoint("merge: keys one bit apart");
+    end
   endtask
 
   // probe: DR-1 neighbours along x that share a tag (A on V's home, then V, then X; then V and X
@@ -1343,15 +1463,41 @@ module tb_enza_vox;
     checkpoint("grid: random and extreme geometry");
   endtask
 
-  // pressure: every drain aimed at one bank (DR-5), one hot bank that also probes, every bank held
-  // back by probe storms with the update file full (DR-3); no detection may be lost
+  // pressure: two new voxels a cycle at full rate, every drain aimed at one bank (DR-5), one hot bank
+  // that also probes, every bank held back by probe storms with the update file full (DR-3); no
+  // detection may be lost
   task automatic test_pressure();
+    longint mark;
+    longint first_cycle;
+    real rate;
+    int waited = 0;
+
     power_on();
     reg_write(ADDR_FRAMES, 0);
     vox_ready_pct = 80;
 
     open_box(0, 0, 0);
     send_start(NO_DETECTION, NO_DETECTION);
+
+    // full rate: two new voxels a beat, lane 0 on banks 0 to 3 and lane 1 on banks 4 to 7, each on
+    // its own home. With two drains a cycle the block takes a beat every cycle. With one drain a
+    // cycle, at most 18 detections wait between the pins and the file (pin register, skid buffer,
+    // D0 and L1 to L5) and at most 32 in the file, so 2N detections take at least 2N - 50 cycles
+    // and 400 beats come in at 800 / 750 = 1.07 a cycle at best. We require 1.9.
+    wait_det_drained(60000);
+    clocks(20);
+    mark = take_count;
+    for (int i = 0; i < 400; i++) send_beat(at(i / 4, i % 4, 0), at(i / 4, 4 + i % 4, 0));
+    while (take_count == mark && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    first_cycle = last_take_cycle;
+    wait_det_drained(5000);
+    rate = 800.0 / real'(last_take_cycle - first_cycle + 1);
+    $display("pressure: 400 beats of new voxels in distinct banks taken at %0.3f detections a cycle", rate);
+    if (take_count - mark != 400 || rate < 1.9)
+      fail($sformatf("new voxels in distinct banks taken at %0.3f detections a cycle, below two drains a cycle", rate));
     for (int i = 0; i < 640; i++) send_beat(at((2 * i) % 128, 6, 0), at((2 * i + 1) % 128, 6, 0));
     for (int i = 0; i < 600; i++)
       send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 0), at($urandom_range(127), 6 + 8 * $urandom_range(3), 0));
@@ -1410,7 +1556,8 @@ module tb_enza_vox;
 
   // sweep: sweeps with random output stalls, a sweep that starts under full load (DR-10), layer
   // thresholds 0 to 1023, a threshold write during a stalled sweep, STATUS.SWEEPING, a forced
-  // sweep requested while a sweep runs
+  // sweep requested while a sweep runs, the last words of every bank read one at a time while a
+  // threshold write waits, forced sweeps requested behind updates still in flight (DR-10)
   task automatic test_sweep();
     logic [31:0] value;
 
@@ -1476,11 +1623,59 @@ module tb_enza_vox;
     vox_ready_pct = 40;
     wait_sweeps_done();
     check_closed_windows("sweep: thresholds, stalls and a forced sweep during a sweep");
+
+    // word 511 of every bank and slots 4,080 to 4,095 with two hits each, and the output taking one
+    // voxel in twelve cycles, so that the full FIFO lets the last reads out one at a time. A write
+    // of THRESHOLD[0] to 3 waits for the end of the sweep, which must come after slot 4,095 has
+    // been compared against the old threshold.
+    reg_write(ADDR_FRAMES, 0);
+    vox_ready_pct = 100;
+    open_box(384, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int bank = 0; bank < 7; bank++) send_beat(at(511, bank, 0), at(511, bank, 0));
+    for (int word = 496; word < 512; word++) send_beat(at(word, 7, 0), at(word, 7, 0));
+    wait_sources_idle();
+    vox_ready_every = 12;
+    force_sweep();
+    for (int polls = 0; polls < 100; polls++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[0]) break;
+    end
+    if (!value[0]) fail("STATUS.SWEEPING low after a forced sweep");
+    reg_write(ADDR_THRESHOLD, 3);
+    vox_ready_every = 0;
+    wait_sweeps_done();
+    reg_write(ADDR_THRESHOLD, 1);
+
+    // the next window hits three of them once, and none of the others may come out again
+    open_box(384, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    send_beat(at(511, 7, 0), at(511, 3, 0));
+    send_beat(at(504, 7, 0), NO_DETECTION);
+    checkpoint("sweep: the last words of every bank");
+
+    // DR-10 with forced sweeps: as in the window test, but the write of FORCE_SWEEP is made 0 to 7
+    // cycles after the beat on bank 0 words 0 and 1 has been taken. The register crossing adds a few
+    // cycles of its own, so the request lands while those updates are in the lanes, the file, R1 or R2.
+    for (int delay = 0; delay < 8; delay++) begin
+      open_box(0, 0, 0);
+      send_start(NO_DETECTION, NO_DETECTION);
+      for (int i = 0; i < 7; i++) send_beat(at(16 + 8 * i, 1 + i, 0), at(20 + 8 * i, 1 + i, 0));
+      send_idle_beats(12);
+      send_beat(at(0, 0, 0), at(1, 0, 0));
+      wait_det_drained(60000);
+      clocks(delay);
+      force_sweep();
+      wait_sweeps_done();
+      check_closed_windows($sformatf("sweep: forced %0d cycles after the last updates", delay));
+      if (error_count != 0) finish_run();
+    end
   endtask
 
   // window: FRAMES = 0 with many frames, FRAMES written below FRAME_COUNT, forced sweeps after a
   // partial and after a full window, detections between a forced sweep and the next frame start,
-  // FRAMES = 1 with back-to-back sweeps, FRAME_COUNT and WINDOW after each
+  // FRAMES = 1 with back-to-back sweeps, FRAME_COUNT and WINDOW after each, frame starts that
+  // complete a window behind updates still in flight (DR-10)
   task automatic test_window();
     power_on();
     vox_ready_pct = 70;
@@ -1542,12 +1737,37 @@ module tb_enza_vox;
       repeat (30) send_beat(box_random(), box_random());
     end
     checkpoint("window: FRAMES = 1");
+
+    // DR-10: a window ends with a burst of 14 voxels, 12 idle beats and then one beat on bank 0
+    // words 0 and 1, and the frame start that completes it comes 0 to 10 beats later. The last two
+    // updates are then anywhere from D0 to the bank queue when the sweep is requested, with every
+    // other unit idle. A sweep started while they are in R1 or R2 reads words 0 and 1 before they
+    // are written. Each window is checked as it closes, and the run stops at the first one that
+    // fails, because a sweep that has missed its reads may never end.
+    reg_write(ADDR_FRAMES, 1);
+    open_box(0, 0, 0);
+    send_start(NO_DETECTION, NO_DETECTION);
+    for (int gap = 0; gap <= 10; gap++) begin
+      for (int i = 0; i < 7; i++) send_beat(at(16 + 8 * i, 1 + i, 0), at(20 + 8 * i, 1 + i, 0));
+      send_idle_beats(12);
+      send_beat(at(0, 0, 0), at(1, 0, 0));
+      send_idle_beats(gap);
+      open_box(0, 0, 0);
+      send_start(NO_DETECTION, NO_DETECTION);
+      send_idle_beats(4);
+      wait_det_drained(60000);
+      wait_vox_quiet();
+      check_closed_windows($sformatf("window: frame start %0d beats behind the last updates", gap));
+      if (error_count != 0) finish_run();
+    end
+    checkpoint("window: after the frame starts behind updates in flight");
   endtask
 
   // core_reset: rst_n alone in mid-traffic with a packet half loaded and a read in flight, during a
   // stalled sweep with a write in flight, a write made during the reset, resets at several phases of
   // a write; sources offering from the first cycle after each release (DR-6); register values
-  // after reset; window numbering and table contents after reset
+  // after reset; window numbering and table contents after reset, also after a reset in a burst
+  // that holds the update file full
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] unused;
@@ -1668,6 +1888,30 @@ module tb_enza_vox;
       repeat (60) send_beat(random_detection(), random_detection());
     end
     checkpoint("core reset: traffic after the last reset");
+
+    // in a pressure burst: four voxels on every home of bank 6 words 0 to 127, two a beat, so the
+    // bank probes and drops, the update file is full and the lanes hold. After the reset neither
+    // the table nor PROBE_DROPS may show anything but the hits taken after it.
+    begin
+      longint mark;
+      open_box(0, 0, 0);
+      send_start(NO_DETECTION, NO_DETECTION);
+      wait_det_drained(60000);
+      mark = take_count;
+      for (int i = 0; i < 400; i++)
+        send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 0), at($urandom_range(127), 6 + 8 * $urandom_range(3), 0));
+      clocks(200);
+      if (take_count - mark > 150) fail($sformatf("testbench error: %0d beats in 200 cycles, so the burst never filled the file", take_count - mark));
+      #1.7;
+      core_reset_assert();
+      #37.3;
+      rst_n = 1'b1;
+      wait_ready();
+      open_box(0, 0, 0);
+      send_start(NO_DETECTION, NO_DETECTION);
+      for (int i = 0; i < 40; i++) send_beat(at(i % 128, 6, 0), at((3 * i) % 128, 6, 0));
+      checkpoint("core reset: in a pressure burst");
+    end
   endtask
 
   // cfg_reset: cfg_rst_n alone at six phases of a write with detection traffic and sweeps running on
