@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-report ci-flow
+.PHONY: synth floorplan place place-report cts cts-report grt route route-report final ci-flow
 
 # FLOW
 synth:
@@ -32,6 +32,34 @@ place-report:
 		| tee $(REPORTS)/timing_by_unit.txt
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
+
+cts:
+	$(ORFS) cts
+
+# Tree latency, skew and port registers at each corner, one corner a session,
+# then timing by unit with propagated clocks
+cts-report:
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=flow/enza_vox.sdc \
+			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/clock_report.tcl; \
+	done | tee $(REPORTS)/clock_report_cts.txt
+	CHECK_STAGE=cts CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=flow/enza_vox.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
+		| tee $(REPORTS)/timing_by_unit_cts.txt
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+route-report:
+	CHECK_STAGE=route CHECK_ODB=$(RESULTS)/5_route.odb CHECK_SDC=flow/enza_vox.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
+		| tee $(REPORTS)/timing_by_unit_route.txt
+
+final:
+	$(ORFS) finish
 
 # CI
 # The flow through global placement, its own checks on the placed database in

@@ -63,7 +63,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/fence_release.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
 # The leaves stay within the kit's fanout limit of 8.
@@ -77,3 +77,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# FINISHING
+# Fill only. Decap cells added after routing can break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

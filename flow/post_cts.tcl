@@ -5,7 +5,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
 
-# REPAIR
-repair_timing_helper
+# SETUP AND HOLD REPAIR
+# Both corners are loaded, so hold is repaired at slow and fast alike. The SRAM
+# inputs driven straight from bank flops need the most, about 1 ns at slow. The
+# flags are given in full because the platform holds sizing to one footprint.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
-check_placement -verbose
+optimize_mirroring
+utl::info FLW 911 "Placement violations after clock tree repair: [check_placement -verbose]"
+estimate_parasitics -placement
+global_connect

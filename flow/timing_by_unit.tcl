@@ -9,9 +9,27 @@ read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(CHECK_ODB)
+
+# After the tree the clocks are propagated and the port delays count from the
+# mean arrival. Routed databases are extracted, the others estimated.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+switch $stage {
+    place - cts {
+        estimate_parasitics -placement
+    }
+    grt {
+        estimate_parasitics -global_routing
+    }
+    route {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
+}
 
 # A unit is the instance path down to its first u_ level, the port, or top.
 proc unit_of {pin} {

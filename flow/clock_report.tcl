@@ -1,0 +1,92 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# DESIGN
+# One corner a session, so that no clock latency mixes two corners.
+set corner $::env(CHECK_CORNER)
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] cell_view sram_view
+read_liberty $platform/lib/$cell_view.lib
+read_liberty $sram_dir/lib/${sram}$sram_view.lib
+read_db $::env(CHECK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+source $platform/setRC.tcl
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# TREE
+report_clock_latency -clocks clk
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ARRIVAL AT EACH SINK
+# Midway between the early and late arrival, as the port budgets take it.
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set late [[sta::vertex_worst_arrival_path $vertex max] arrival]
+    set early [[sta::vertex_worst_arrival_path $vertex min] arrival]
+    return [expr {($late + $early) / 2.0 / 1e-9}]
+}
+
+set register_arrivals {}
+set sram_arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell eq $sram} {
+        dict set sram_arrivals [get_full_name $pin] [arrival $pin]
+    } else {
+        dict set register_arrivals [get_full_name $pin] [arrival $pin]
+    }
+}
+set values [dict values $register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts [format "%s: %d registers on clk, arrival %.3f to %.3f ns, mean %.3f ns" \
+    $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+
+# PORT REGISTERS
+# Registers that capture from an input port or launch to an output port on clk.
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs] -to [get_clocks clk] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    lappend port_pins {*}[get_full_name $clock_pin]
+}
+foreach path [find_timing_paths -from [get_clocks clk] -to [all_outputs] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_pins [get_full_name [get_property $path startpoint]]
+}
+set low 1e9
+set high -1e9
+set count 0
+foreach name [lsort -unique $port_pins] {
+    if {![dict exists $register_arrivals $name]} {
+        continue
+    }
+    set offset [expr {[dict get $register_arrivals $name] - $mean}]
+    if {$offset < $low} {
+        set low $offset
+        set low_pin $name
+    }
+    if {$offset > $high} {
+        set high $offset
+        set high_pin $name
+    }
+    incr count
+}
+puts [format "%s: %d port registers, %+.3f to %+.3f ns from the mean" $corner $count $low $high]
+puts "  earliest $low_pin"
+puts "  latest   $high_pin"
+
+# SRAM CLOCK PINS
+dict for {name value} $sram_arrivals {
+    puts [format "%s: %-44s %.3f ns, %+.3f ns from the mean" $corner $name $value [expr {$value - $mean}]]
+}
