@@ -243,12 +243,17 @@ module vox_sweep (
   end
 
   // COUNTERS
+  // The window's increment is registered ahead of use to keep the adder off
+  // the end-of-sweep path. It is stale only in the cycle after a sweep ends,
+  // and no sweep can end in that cycle.
   logic [12:0] probe_drop_sum;
+  logic [29:0] window_plus_one;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
       window <= 30'd0;
+      window_plus_one <= 30'd1;
       sweep_window <= 30'd0;
       grid_drops <= 32'd0;
       probe_drop_sum <= 13'd0;
@@ -260,8 +265,9 @@ module vox_sweep (
         frame_count <= frame_count + 16'd1;
       end
       if (sweep_end) begin
-        window <= window + 30'd1;
+        window <= window_plus_one;
       end
+      window_plus_one <= window + 30'd1;
       if (run_start) begin
         sweep_window <= window;
       end

@@ -25,14 +25,14 @@ module vox_update_file #(
   // ENTRIES
   logic [ENTRIES-1:0]            entry_valid;
   logic [ENTRIES-1:0][23:0]      entry_key;
-  logic [ENTRIES-1:0][2:0]       entry_bank;
+  logic [ENTRIES-1:0][7:0]       entry_bank;    // one-hot
   logic [ENTRIES-1:0][9:0]       entry_count;
   logic [ENTRIES*(ENTRIES-1)/2-1:0] entry_older; // one bit per pair i < j, set when entry i was allocated first
 
   // DRAIN STAGE
   logic [1:0][ENTRIES-1:0] fire;                 // one-hot, zero when idle
   logic [1:0]              fire_valid;
-  logic [1:0][2:0]         fire_bank;
+  logic [1:0][7:0]         fire_bank;           // one-hot, zero when idle
   logic [ENTRIES-1:0]      draining;
 
   assign draining = fire[0] | fire[1];
@@ -99,6 +99,14 @@ module vox_update_file #(
   assign write_second = free_high & {ENTRIES{allocate[1]}};
   assign first_count = (take[1] && same_key) ? 10'd2 : 10'd1;
 
+  logic [1:0][7:0] lane_bank_select;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_bank_decode
+    for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+      assign lane_bank_select[lane][bank] = (lane_bank[lane] == bank[2:0]);
+    end
+  end
+
   // Both saturated sums are formed from the entry flops alone, so the late hit
   // only selects between them
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_write
@@ -124,15 +132,15 @@ module vox_update_file #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_key[entry] <= 24'd0;
-        entry_bank[entry] <= 3'd0;
+        entry_bank[entry] <= 8'd0;
         entry_count[entry] <= 10'd0;
       end else if (load_first[entry]) begin
         entry_key[entry] <= lane_key[0];
-        entry_bank[entry] <= lane_bank[0];
+        entry_bank[entry] <= lane_bank_select[0];
         entry_count[entry] <= first_count;
       end else if (load_second[entry]) begin
         entry_key[entry] <= lane_key[1];
-        entry_bank[entry] <= lane_bank[1];
+        entry_bank[entry] <= lane_bank_select[1];
         entry_count[entry] <= 10'd1;
       end else if (delta[1]) begin
         entry_count[entry] <= plus_two;
@@ -143,7 +151,10 @@ module vox_update_file #(
   end
 
   // AGE ORDER
-  // The first lane's new entry counts as older than the second lane's
+  // Two entries of a pair are written in one cycle only by the two lanes, and
+  // the lower index is then always the first lane's free pick. A written
+  // column entry is therefore always the younger of its pair, which keeps the
+  // late allocation two gates from the age flops.
   logic [ENTRIES-1:0] written;
 
   assign written = write_first | write_second;
@@ -157,12 +168,8 @@ module vox_update_file #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_older[pair(row, column)] <= 1'b0;
-        end else if (written[row] && written[column]) begin
-          entry_older[pair(row, column)] <= write_first[row];
-        end else if (written[column]) begin
-          entry_older[pair(row, column)] <= 1'b1;
-        end else if (written[row]) begin
-          entry_older[pair(row, column)] <= 1'b0;
+        end else begin
+          entry_older[pair(row, column)] <= written[column] || (entry_older[pair(row, column)] && !written[row]);
         end
       end
     end
@@ -191,26 +198,59 @@ module vox_update_file #(
   endfunction
 
   // CREDITS
-  // The select sees the credits after this cycle's debits and return, so a
-  // credit comes back into use two cycles after the bank pops.
-  logic [7:0][2:0] credit;
-  logic [7:0][2:0] credit_next;
-  logic [7:0]      credit_one;                   // at least one credit left for this cycle's select
-  logic [7:0]      credit_two;                   // at least two
+  // Each bank's count is held as a thermometer code, bit i set while more
+  // than i credits are left. The select sees the credits after this cycle's
+  // debits and return, so a credit comes back into use two cycles after the
+  // bank pops. Debits and return both come from flops, which leaves a
+  // four-way AND-OR of the code in front of the select.
+  logic [7:0][CREDITS-1:0] credit;
+  logic [7:0]              credit_one;           // at least one credit left for this cycle's select
+  logic [7:0]              credit_two;           // at least two
+
+  function automatic logic at_least(input logic [CREDITS-1:0] code, input int level);
+    if (level <= 0) begin
+      return 1'b1;
+    end
+    if (level > CREDITS) begin
+      return 1'b0;
+    end
+    return code[level-1];
+  endfunction
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_credit
-    logic [1:0] debit;
+    logic returned;
+    logic spent_first;
+    logic spent_second;
+    logic gain;                                  // net change +1
+    logic level;                                 // net change 0
+    logic lose_one;                              // net change -1
+    logic lose_two;                              // net change -2
+    logic [CREDITS-1:0] credit_next;
 
-    assign debit = 2'(fire_valid[0] && (fire_bank[0] == bank[2:0])) + 2'(fire_valid[1] && (fire_bank[1] == bank[2:0]));
-    assign credit_next[bank] = credit[bank] - 3'(debit) + 3'(credit_return[bank]);
-    assign credit_one[bank] = (credit_next[bank] != 3'd0);
-    assign credit_two[bank] = (credit_next[bank] >= 3'd2);
+    assign returned = credit_return[bank];
+    assign spent_first = fire_bank[0][bank];
+    assign spent_second = fire_bank[1][bank];
+    assign gain = returned && !spent_first && !spent_second;
+    assign level = (returned && (spent_first ^ spent_second)) || (!returned && !spent_first && !spent_second);
+    assign lose_one = (returned && spent_first && spent_second) || (!returned && (spent_first ^ spent_second));
+    assign lose_two = !returned && spent_first && spent_second;
+
+    assign credit_one[bank] = gain || (level && at_least(credit[bank], 1)) || (lose_one && at_least(credit[bank], 2))
+                           || (lose_two && at_least(credit[bank], 3));
+    assign credit_two[bank] = (gain && at_least(credit[bank], 1)) || (level && at_least(credit[bank], 2))
+                           || (lose_one && at_least(credit[bank], 3)) || (lose_two && at_least(credit[bank], 4));
+
+    for (genvar place = 0; place < CREDITS; place++) begin : gen_place
+      assign credit_next[place] = (gain && at_least(credit[bank], place)) || (level && at_least(credit[bank], place + 1))
+                               || (lose_one && at_least(credit[bank], place + 2))
+                               || (lose_two && at_least(credit[bank], place + 3));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        credit[bank] <= 3'(CREDITS);
+        credit[bank] <= '1;
       end else begin
-        credit[bank] <= credit_next[bank];
+        credit[bank] <= credit_next;
       end
     end
   end
@@ -223,44 +263,72 @@ module vox_update_file #(
   // eligible entry of its own bank, when that bank has one credit, cannot
   // fire in this cycle and is set aside. The second pick is then the entry
   // with exactly one older entry among those left.
+  //
+  // Whether an entry has an older waiting entry of its own bank is known from
+  // flops, so each entry only picks credit_one or credit_two of its bank by
+  // its one-hot bank, and the credits enter the select as late as possible.
+  logic [ENTRIES-1:0] waiting;                   // valid and not draining
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] effective;
   logic [ENTRIES-1:0] select_first;
   logic [ENTRIES-1:0] select_second;
-  logic [2:0]         select_bank;
-  logic [2:0]         second_bank;
+  logic [7:0]         select_bank;
+  logic [7:0]         second_bank;
+  logic [ENTRIES*(ENTRIES-1)/2-1:0] same_bank;   // one bit per pair, as the age order
+
+  assign waiting = entry_valid & ~draining;
+
+  for (genvar row = 0; row < ENTRIES; row++) begin : gen_same_row
+    for (genvar column = row + 1; column < ENTRIES; column++) begin : gen_same_column
+      assign same_bank[pair(row, column)] = |(entry_bank[row] & entry_bank[column]);
+    end
+  end
+
+  function automatic logic shared(input int first, input int second);
+    return (first < second) ? same_bank[pair(first, second)] : same_bank[pair(second, first)];
+  endfunction
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_eligible
-    assign eligible[entry] = entry_valid[entry] && !draining[entry] && credit_one[entry_bank[entry]];
+    logic [ENTRIES-1:0] ahead_same;              // older waiting entries of the same bank
+    logic [7:0]         need_one;
+    logic [7:0]         need_two;
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : gen_other
+      if (other == entry) begin : gen_self
+        assign ahead_same[other] = 1'b0;
+      end else begin : gen_pair
+        assign ahead_same[other] = waiting[other] && older(other, entry) && shared(other, entry);
+      end
+    end
+
+    assign need_one = entry_bank[entry] & {8{!(|ahead_same)}};
+    assign need_two = entry_bank[entry] & {8{|ahead_same}};
+
+    assign eligible[entry] = waiting[entry] && (|(entry_bank[entry] & credit_one));
+    assign effective[entry] = waiting[entry] && (|((need_one & credit_one) | (need_two & credit_two)));
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_select
     logic [ENTRIES-1:0] ahead;                   // older entries, from the age matrix
-    logic [ENTRIES-1:0] same_bank;
-    logic [ENTRIES-1:0] ahead_effective;
 
     for (genvar other = 0; other < ENTRIES; other++) begin : gen_other
       if (other == entry) begin : gen_self
         assign ahead[other] = 1'b0;
-        assign same_bank[other] = 1'b0;
       end else begin : gen_pair
         assign ahead[other] = older(other, entry);
-        assign same_bank[other] = (entry_bank[other] == entry_bank[entry]);
       end
     end
 
-    assign effective[entry] = eligible[entry] && !((|(eligible & ahead & same_bank)) && !credit_two[entry_bank[entry]]);
-    assign ahead_effective = effective & ahead;
     assign select_first[entry] = eligible[entry] && !(|(eligible & ahead));
-    assign select_second[entry] = effective[entry] && single(ahead_effective);
+    assign select_second[entry] = effective[entry] && single(effective & ahead);
   end
 
   always_comb begin
-    select_bank = 3'd0;
-    second_bank = 3'd0;
+    select_bank = 8'd0;
+    second_bank = 8'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_bank = select_bank | (entry_bank[entry] & {3{select_first[entry]}});
-      second_bank = second_bank | (entry_bank[entry] & {3{select_second[entry]}});
+      select_bank = select_bank | (entry_bank[entry] & {8{select_first[entry]}});
+      second_bank = second_bank | (entry_bank[entry] & {8{select_second[entry]}});
     end
   end
 
