@@ -70,7 +70,7 @@ Findings on the plan
      - Holders without reset that load only while the handshake is idle,
        actions only on synchronized edges, and a new request only after a low
        synchronized acknowledge.
-     - bench ``resets``
+     - bench ``core_reset``, ``cfg_reset``
    * - DR-7
      - high
      - A 1,450 um east region left 79 um for the spine and all halos, and
@@ -141,7 +141,7 @@ settled in the specification (Enza-VOX interface) and given a bench case.
      - After a core reset both sources restart at a frame boundary: the
        loader expects word 1 and beats before the first frame-start beat are
        discarded.
-     - bench ``resets``
+     - bench ``core_reset``
    * - DR-14
      - medium
      - A configuration reset while the core was clearing dropped a waiting
@@ -149,7 +149,7 @@ settled in the specification (Enza-VOX interface) and given a bench case.
        acknowledge high for ever.
      - The synchronized request's low level cancels a waiting access and
        lowers the acknowledge.
-     - bench ``resets``
+     - bench ``cfg_reset``
    * - DR-15
      - medium
      - Which of two colliding voxels is dropped depends on the spacing of
@@ -164,7 +164,7 @@ settled in the specification (Enza-VOX interface) and given a bench case.
        next window could close early or sweep an empty table.
      - A forced sweep ends the window and sets the frame count to 0. The next
        frame-start beat opens frame 1 without completing a frame.
-     - bench ``sweep``
+     - bench ``window``
 
 Changes after the plan
 ----------------------

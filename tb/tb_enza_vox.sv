@@ -574,6 +574,7 @@ module tb_enza_vox;
 
   // RESET AND CLEAR
   int  since_release = 0;
+  int  clear_length = 0;  // cycles from the release of rst_n to the rise of geo_ready
   bit  det_ready_seen;
   bit  geo_ready_seen;
 
@@ -589,6 +590,7 @@ module tb_enza_vox;
       if (since_release <= CLEAR_CYCLES && (det_ready || geo_ready))
         fail($sformatf("det_ready or geo_ready high %0d cycles after rst_n rose, during the table clear", since_release));
       if (det_ready) det_ready_seen = 1;
+      if (geo_ready && !geo_ready_seen) clear_length = since_release;
       if (geo_ready) geo_ready_seen = 1;
       if (since_release == READY_CYCLES + 1 && !(det_ready_seen && geo_ready_seen))
         fail($sformatf("det_ready or geo_ready did not rise within %0d cycles of the release of rst_n", READY_CYCLES));
@@ -1142,7 +1144,8 @@ module tb_enza_vox;
   // TESTS
 
   // workload: flight-line files, register set-up, sources always valid, throughput and cycles,
-  // voxels against the expected file and the scoreboard
+  // voxels against the expected file and the scoreboard, where colliding voxels may be placed
+  // otherwise than in the file (DR-15)
   task automatic test_workload();
     logic [63:0] config_items [$];
     logic [63:0] geo_items [$];
@@ -1319,7 +1322,8 @@ module tb_enza_vox;
 
   // probe: DR-1 neighbours along x that share a tag (A on V's home, then V, then X; then V and X
   // back to back and in one beat; X ahead of V), probing across the end of a bank, five voxels on
-  // one home word with the drop counter, and random collision storms in two banks
+  // one home word with the drop counter, and random collision storms in two banks, where any legal
+  // choice of the dropped voxels is accepted (DR-15)
   task automatic test_probe();
     int a;
     int v;
@@ -1514,7 +1518,9 @@ module tb_enza_vox;
 
   // geometry: beats before the first frame start, a start waiting for a late packet after reset
   // (DR-4), early packets offered at once with swaps under load and sweeps at frame starts, frames
-  // of one beat, packets with noise above their fields, late packets, STATUS shadow flags
+  // of one beat, packets with noise above their fields, late packets, STATUS shadow flags; the
+  // next packet offered while the last beats of the previous frame are in the lanes, with and
+  // without the lanes stalled by a full update file (DR-12)
   task automatic test_geometry();
     power_on();
     reg_write(ADDR_FRAMES, 3);
@@ -1552,6 +1558,53 @@ module tb_enza_vox;
     clocks(40);
     reg_expect(ADDR_STATUS, 32'h4, "STATUS after the swap");
     checkpoint("geometry");
+
+    // Frame A's last beats are still in the lanes when B's start beat swaps the sets, and C's packet
+    // is offered on geo_* from before the swap (even rounds) or from the cycle after B's start beat is
+    // taken at the port (odd rounds). Rounds 2 and 3 keep the update file full with four voxels on
+    // every home of bank 6, so the lanes stall around the swap. C's origin lies 256 voxels east of
+    // A's, so any detection of A projected with a word of C lands on a voxel that nobody hit.
+    reg_write(ADDR_FRAMES, 0);
+    for (int round = 0; round < 4; round++) begin
+      bit stalled = round >= 2;
+      bit offered_late = round % 2 == 1;
+      int first_frame;
+      longint mark;
+      longint start_cycle;
+
+      wait_sources_idle();
+      first_frame = frame_seq;
+      mark = take_count;
+      start_cycle = cycle;
+      open_box(0, 0, 0);
+      send_start(NO_DETECTION, NO_DETECTION);
+      if (stalled)
+        repeat (300) send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 0), at($urandom_range(127), 6 + 8 * $urandom_range(3), 0));
+      else
+        for (int i = 0; i < 60; i++) send_beat(at(i, 20, 0), at(64 + i, 21, 0));
+      open_box(0, 0, 1);
+      send_start(at(3, 14, 1), at(5, 6, 1));
+      if (stalled)
+        repeat (100) send_beat(at($urandom_range(127), 6 + 8 * $urandom_range(3), 1), at($urandom_range(127), 6 + 8 * $urandom_range(3), 1));
+      else
+        for (int i = 0; i < 20; i++) send_beat(at(2 * i, 12, 1), at(2 * i + 1, 12, 1));
+      if (!offered_late) send_packet(box_packet(256, 0, 2));
+
+      wait (frame_seq == first_frame + 2);
+      @(negedge clk);
+      if (offered_late) send_packet(box_packet(256, 0, 2));
+      wait_det_drained(60000);
+      if (stalled && real'(take_count - mark) / real'(cycle - start_cycle) > 0.75)
+        fail($sformatf("testbench error: the storm rounds took %0d beats in %0d cycles, so the lanes never stalled",
+                       take_count - mark, cycle - start_cycle));
+
+      box_x0 = 256;
+      box_y0 = 0;
+      box_z0 = 2;
+      send_start(box_random(), box_random());
+      repeat (10) send_beat(box_random(), box_random());
+    end
+    checkpoint("geometry: a packet offered while the old set drains");
   endtask
 
   // sweep: sweeps with random output stalls, a sweep that starts under full load (DR-10), layer
@@ -1673,9 +1726,10 @@ module tb_enza_vox;
   endtask
 
   // window: FRAMES = 0 with many frames, FRAMES written below FRAME_COUNT, forced sweeps after a
-  // partial and after a full window, detections between a forced sweep and the next frame start,
-  // FRAMES = 1 with back-to-back sweeps, FRAME_COUNT and WINDOW after each, frame starts that
-  // complete a window behind updates still in flight (DR-10)
+  // partial and after a full window, each followed by a frame start that must open frame 1 without
+  // a sweep (DR-16), detections between a forced sweep and the next frame start, FRAMES = 1 with
+  // back-to-back sweeps, FRAME_COUNT and WINDOW after each, frame starts that complete a window
+  // behind updates still in flight (DR-10)
   task automatic test_window();
     power_on();
     vox_ready_pct = 70;
@@ -1767,7 +1821,8 @@ module tb_enza_vox;
   // stalled sweep with a write in flight, a write made during the reset, resets at several phases of
   // a write; sources offering from the first cycle after each release (DR-6); register values
   // after reset; window numbering and table contents after reset, also after a reset in a burst
-  // that holds the update file full
+  // that holds the update file full; resets in mid-frame and after word 5 of a packet, with both
+  // sources restarting at a frame boundary (DR-13)
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] unused;
@@ -1912,11 +1967,43 @@ module tb_enza_vox;
       for (int i = 0; i < 40; i++) send_beat(at(i % 128, 6, 0), at((3 * i) % 128, 6, 0));
       checkpoint("core reset: in a pressure burst");
     end
+
+    // In mid-frame, once after the loader has taken five words of the next packet and once with no
+    // packet loading. Both sources restart at once, and the first beat after the release is not a
+    // frame start, so it must be discarded. The next packet must load from its word 1.
+    for (int round = 0; round < 2; round++) begin
+      packet_t partial = box_packet(200, 300, 30);
+      open_box(64, 64, 10 + round);
+      send_start(box_random(), box_random());
+      repeat (300) send_beat(box_random(), box_random());
+      if (round == 0) begin
+        for (int i = 0; i < 5; i++) geo_queue.push_back(partial[i]);
+        wait_geo_drained(2000);
+        clocks(3);
+      end
+      else clocks(120);
+      if (det_queue.size() < 100) fail("testbench error: the frame ended before the reset");
+      #1.7;
+      core_reset_assert();
+      #37.3;
+      rst_n = 1'b1;
+      send_beat(box_random(), box_random());
+      open_box(100, 400, 40 + round);
+      send_start(box_random(), box_random());
+      repeat (40) send_beat(box_random(), box_random());
+      wait_det_drained(60000);
+      clocks(40);
+      reg_expect(ADDR_FRAME_COUNT, 1, "FRAME_COUNT after the restart");
+      reg_expect(ADDR_WINDOW, 0, "WINDOW after the restart");
+      checkpoint(round == 0 ? "core reset: restart after a reset in mid-frame and mid-packet" : "core reset: restart after a reset in mid-frame");
+    end
   endtask
 
   // cfg_reset: cfg_rst_n alone at six phases of a write with detection traffic and sweeps running on
   // the clk side, a read in the first cfg_clk cycle after each release, a request held high across
-  // the reset before and after its acknowledge, abandoned writes never applied later (DR-6)
+  // the reset before and after its acknowledge, abandoned writes never applied later (DR-6); a
+  // write abandoned while the core clears its table, then a read at once, no request until the
+  // clear has ended, or a new write near the end of the clear (DR-14)
   task automatic test_cfg_reset();
     logic [31:0] value;
     logic [31:0] unused;
@@ -1996,6 +2083,79 @@ module tb_enza_vox;
     end
 
     checkpoint("cfg reset: traffic across the configuration resets");
+
+    // A write starts while the core clears its table after rst_n, and a pulse of cfg_rst_n abandons
+    // it, with cfg_req falling in the same pulse. Round 0 posts a read during the pulse, so that it
+    // starts in the first cfg_clk cycle after the release. Round 1 asks nothing until the clear has
+    // ended. Later rounds start a write to another layer from 16 cycles before to 11 cycles after
+    // the end of the clear. The abandoned write must never be applied.
+    for (int round = 0; round < 12; round++) begin
+      int victim = 8 + round;
+      int other = 32 + round;
+      logic [31:0] stale = 32'h100 + 32'(round);
+      logic [31:0] fresh = 32'h300 + 32'(round);
+      int new_at = clear_length - 16 + 3 * (round - 2);
+      real release_time;
+      real request_time;
+
+      #1.3;
+      core_reset_assert();
+      #41.3;
+      rst_n = 1'b1;
+      wait (since_release >= 40 + 7 * round);
+      @(posedge cfg_clk);
+      #1.0;
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = ADDR_THRESHOLD + victim;
+      cfg_wdata = stale;
+      repeat (6 + round % 4) @(posedge cfg_clk);
+      #(2.9 + 1.7 * (round % 5));
+      if (cfg_ack) fail("cfg_ack high for a write made during the table clear");
+      cfg_rst_n = 1'b0;
+      #0.4;
+      cfg_req = 1'b0;
+
+      if (round == 0) begin
+        fork
+          reg_read(ADDR_THRESHOLD + victim, value);
+          begin
+            #47.3;
+            cfg_rst_n = 1'b1;
+            release_time = $realtime;
+            @(posedge cfg_req);
+            request_time = $realtime;
+          end
+        join
+        if (request_time > release_time + 21.0) fail("testbench error: the read after cfg_rst_n was late");
+        if (value != 1)
+          fail($sformatf("THRESHOLD[%0d] reads %0h after the clear, so a write abandoned during the clear was applied", victim, value));
+      end
+      else begin
+        #47.3;
+        cfg_rst_n = 1'b1;
+        if (round == 1) begin
+          wait_ready();
+          clocks(40);
+        end
+        else begin
+          wait (since_release >= new_at);
+          reg_write(ADDR_THRESHOLD + other, fresh);
+        end
+      end
+
+      wait_ready();
+      repeat (8) @(posedge cfg_clk);
+      if (cfg_ack) fail("cfg_ack still high eight cfg_clk cycles after the last request ended");
+      reg_expect(ADDR_THRESHOLD + victim, 1, "threshold after a write abandoned during the clear");
+      if (round >= 2) reg_expect(ADDR_THRESHOLD + other, fresh, "write made near the end of the clear");
+    end
+    $display("cfg reset: abandoned writes during a clear of %0d cycles", clear_length);
+
+    open_box(64, 64, 8);
+    send_start(box_random(), box_random());
+    repeat (40) send_beat(box_random(), box_random());
+    checkpoint("cfg reset: a write abandoned during the table clear");
   endtask
 
   // registers: reset values, every unlisted address, read-only registers and bits, field masks,
