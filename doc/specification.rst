@@ -273,6 +273,14 @@ central band                       about 300 um high
 The width is 550 + 2 x 685.49 + 150 + 4 x 20 + margins, about 2,150 um. The
 height is 4 x 219.77 + 2 x 150 + 300 + halos, about 1,540 um (DR-7).
 
+The cells came out larger than the plan's 0.6 mm2: the first synthesis gave
+0.90 mm2 of logic, and the scan flops add more. ``flow/floorplan.py`` sizes the
+core from the synthesized area for 54% at 1.4:1 and keeps the macro columns,
+halos, spine and channels at the plan's widths, so the extra area goes to the
+west region and the central band. In placement P6 (run records) the core is
+2,393 x 1,709 um, the west region 792 um wide and the central band 530 um
+high.
+
 - The macros form two columns of two facing pairs. The SRAM pins lie on one
   horizontal edge, so R0 above and MX below face each other across a pair
   channel, and each bank unit sits under its own macro's pins.

@@ -175,13 +175,6 @@ module vox_update_file #(
     end
   end
 
-  function automatic logic older(input int first, input int second);
-    if (first < second) begin
-      return entry_older[pair(first, second)];
-    end
-    return !entry_older[pair(second, first)];
-  endfunction
-
   // Exactly one bit set, as a balanced tree of (one, two or more) pairs
   function automatic logic single(input logic [ENTRIES-1:0] bits);
     logic [WIDTH-1:0] one;
@@ -284,9 +277,6 @@ module vox_update_file #(
     end
   end
 
-  function automatic logic shared(input int first, input int second);
-    return (first < second) ? same_bank[pair(first, second)] : same_bank[pair(second, first)];
-  endfunction
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_eligible
     logic [ENTRIES-1:0] ahead_same;              // older waiting entries of the same bank
@@ -294,10 +284,14 @@ module vox_update_file #(
     logic [7:0]         need_two;
 
     for (genvar other = 0; other < ENTRIES; other++) begin : gen_other
+      // The pair's bits are read in place, since a function reading module state
+      // in a continuous assignment is not re-evaluated by an event simulator
       if (other == entry) begin : gen_self
         assign ahead_same[other] = 1'b0;
-      end else begin : gen_pair
-        assign ahead_same[other] = waiting[other] && older(other, entry) && shared(other, entry);
+      end else if (other < entry) begin : gen_below
+        assign ahead_same[other] = waiting[other] && entry_older[pair(other, entry)] && same_bank[pair(other, entry)];
+      end else begin : gen_above
+        assign ahead_same[other] = waiting[other] && !entry_older[pair(entry, other)] && same_bank[pair(entry, other)];
       end
     end
 
@@ -314,8 +308,10 @@ module vox_update_file #(
     for (genvar other = 0; other < ENTRIES; other++) begin : gen_other
       if (other == entry) begin : gen_self
         assign ahead[other] = 1'b0;
-      end else begin : gen_pair
-        assign ahead[other] = older(other, entry);
+      end else if (other < entry) begin : gen_below
+        assign ahead[other] = entry_older[pair(other, entry)];
+      end else begin : gen_above
+        assign ahead[other] = !entry_older[pair(entry, other)];
       end
     end
 
@@ -349,13 +345,17 @@ module vox_update_file #(
 
   // DRAIN PORTS
   // One-hot AND-OR by the fire vectors, zero when a port is idle
-  always_comb begin
-    drain_key = '0;
-    drain_count = '0;
-    for (int port = 0; port < 2; port++) begin
+  for (genvar port = 0; port < 2; port++) begin : gen_drain
+    logic [ENTRIES-1:0] chosen;
+
+    assign chosen = fire[port];
+
+    always_comb begin
+      drain_key[port] = '0;
+      drain_count[port] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        drain_key[port] = drain_key[port] | (entry_key[entry] & {24{fire[port][entry]}});
-        drain_count[port] = drain_count[port] | (entry_count[entry] & {10{fire[port][entry]}});
+        drain_key[port] = drain_key[port] | (entry_key[entry] & {24{chosen[entry]}});
+        drain_count[port] = drain_count[port] | (entry_count[entry] & {10{chosen[entry]}});
       end
     end
   end
