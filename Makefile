@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-report cts cts-report grt route route-report final ci-flow
+.PHONY: synth floorplan place place-report cts cts-report grt grt-report route route-report final ci-flow
 
 # FLOW
 synth:
@@ -50,6 +50,11 @@ cts-report:
 grt:
 	$(ORFS) grt
 
+grt-report:
+	CHECK_STAGE=grt CHECK_ODB=$(RESULTS)/5_1_grt.odb CHECK_SDC=flow/enza_vox.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
+		| tee $(REPORTS)/timing_by_unit_grt.txt
+
 route:
 	$(ORFS) route
 
@@ -75,3 +80,7 @@ ci-flow:
 	signoff run signoff/enza_vox.toml --early $(PLACED)
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -python flow/check_floorplan.py \
 		--odb $(PLACED) --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk
+
+# VERIFICATION AND PROJECT CHECKS
+include verify.mk
+include checks/checks.mk

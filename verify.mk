@@ -1,0 +1,33 @@
+# VERIFICATION TARGETS
+SIGNOFF_CONFIG := signoff/enza_vox.toml
+
+.PHONY: model model-test bench function signoff-full ci
+
+# Murphi models of the bank and the update file, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# Reference model unit tests and the committed workload against its generator
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/workload.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# The function checks that CI runs at every landing
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# CI: every step runs, and the tally line closes the log
+CI_STEPS := model-test function xcheck ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
