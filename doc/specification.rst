@@ -304,7 +304,8 @@ accepted. The first synthesis at 24 entries gave 66,409 logic cells, twice the
 planned 33,000, with the update file at 17,851 cells. The lanes' exact range
 products and the banks make up most of the rest, and no further cut is
 possible without changing function. We set ``UPDATE_ENTRIES`` to 16, which
-comes nearest the planned size (60,247 logic cells). At 16 entries the
+comes nearest the planned size (59,317 logic cells in placement run P5, run
+record S1). At 16 entries the
 throughput estimate of the reference model gives 1.99 detections a cycle on the
 flight-line workload, and the testbench's workload run measures 1.9917, above
 the required 1.6. The figures of each run are in the run records.
