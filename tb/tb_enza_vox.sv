@@ -328,6 +328,14 @@ module tb_enza_vox;
         if ((slot & 'he00) == (first & 'he00) && ((slot - first) & 'h1ff) < count) keys.push_back(key);
       end
     endfunction
+
+    // Every voxel of a box in the grid, listed under its slot
+    static function automatic void box_slots(input int x0, input int y0, input int z0, ref int members [int][$]);
+      for (int index = 0; index < 4096; index++) begin
+        int key = key_of(x0 + index % 128, y0 + index / 128, z0);
+        members[fold(key)].push_back(key);
+      end
+    endfunction
   endclass
 
   function automatic int project(input packet_t packet, input logic [27:0] slot);
@@ -1467,12 +1475,25 @@ module tb_enza_vox;
     checkpoint("grid: random and extreme geometry");
   endtask
 
+  // Cycle of the take that brings the beats taken since mark to count
+  task automatic wait_taken(input longint mark, input int count, output longint take_cycle);
+    int waited = 0;
+    while (take_count - mark < count && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (take_count - mark < count) fail($sformatf("only %0d of %0d beats taken in 20000 cycles", take_count - mark, count));
+    take_cycle = last_take_cycle;
+  endtask
+
   // pressure: two new voxels a cycle at full rate, every drain aimed at one bank (DR-5), one hot bank
-  // that also probes, every bank held back by probe storms with the update file full (DR-3); no
-  // detection may be lost
+  // that also probes, every bank held back by probe storms with the update file full (DR-3), two
+  // banks held back by probe chains with each lane on its own bank, each bank in turn hot at full
+  // rate after bursts of two drains a cycle to it; no detection may be lost
   task automatic test_pressure();
     longint mark;
     longint first_cycle;
+    longint last_cycle;
     real rate;
     int waited = 0;
 
@@ -1514,6 +1535,87 @@ module tb_enza_vox;
     send_start(NO_DETECTION, NO_DETECTION);
     for (int i = 0; i < 400; i++) send_beat(box_random(), $urandom_range(1) ? box_random() : at(300, 260, 34));
     checkpoint("pressure: every bank");
+
+    // Lane 0 draws from 32 voxels of bank 2 and lane 1 from 32 of bank 5, each set made of chains of
+    // four voxels on one home with the homes four words apart. The voxel on the fourth word of a chain
+    // probes four times, so both banks fall behind, the file stays full and both queues stay full. Lane
+    // 1 then allocates into whichever entry is free, the low ones included, and no voxel is dropped.
+    begin
+      int members [int][$];
+      int chain [2][$];
+
+      open_box(0, 32, 21);
+      send_start(NO_DETECTION, NO_DETECTION);
+      Grid::box_slots(0, 32, 21, members);
+      for (int lane = 0; lane < 2; lane++) begin
+        int base = (lane == 0 ? 2 : 5) * 512;
+        int last = -4;
+        for (int home = 0; home < 512 && chain[lane].size() < 32; home++)
+          if (home >= last + 4 && members.exists(base + home) && members[base + home].size() == 4) begin
+            foreach (members[base + home][i]) chain[lane].push_back(members[base + home][i]);
+            last = home;
+          end
+        if (chain[lane].size() < 32) fail("testbench error: too few chains of four voxels");
+      end
+      for (int i = 0; i < 1500; i++) send_beat(at_key(chain[0][$urandom_range(31)]), at_key(chain[1][$urandom_range(31)]));
+      checkpoint("pressure: probe chains in two banks");
+    end
+
+    // Each bank in turn, with one voxel on each of its 128 homes, so that no update probes and a voxel
+    // comes back only after 127 others of its bank, long after it has drained. A burst stretch gives
+    // the bank one update a beat, two in one beat a quarter of the time, so drains of two a cycle to
+    // it meet credits coming back. A hot stretch then gives it three updates every two beats.
+    //
+    // Bound of the hot stretch. The bank takes one update a cycle and its queue covers the credit
+    // round trip, so while it has a backlog it pops every cycle. Beats bring 1.5 of its updates each,
+    // so from the 60th beat taken the backlog never runs out. The next 300 beats carry 450 updates,
+    // and when the span starts at most 43 more wait between the pins and the bank's queue (18 before
+    // the file, 16 in it, 4 in R1 and R2, 5 in the queue). The bank pops in every cycle of the span
+    // and can pop no more than those 493 updates, so the span is at most 493 cycles and the rate at
+    // least 450 / 493 = 0.91 updates a cycle.
+    begin
+      int members [int][$];
+      int own [8][$];
+      int next [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      int bursts = 0;
+
+      open_box(128, 64, 40);
+      send_start(NO_DETECTION, NO_DETECTION);
+      Grid::box_slots(128, 64, 40, members);
+      foreach (members[slot]) own[slot >> 9].push_back(members[slot][0]);
+      foreach (own[bank]) if (own[bank].size() != 128) fail("testbench error: a bank without 128 homes in the box");
+
+      for (int hot = 0; hot < 8; hot++) begin
+        for (int i = 0; i < 800; i++) begin
+          int pick [2];
+          int on_hot = 0;
+          for (int lane = 0; lane < 2; lane++) begin
+            int bank = hot;
+            bit elsewhere;
+            if (i < 400) elsewhere = $urandom_range(1) == 1;
+            else elsewhere = lane == 1 && i % 2 == 1;
+            if (elsewhere) bank = (hot + 1 + $urandom_range(6)) % 8;
+            else on_hot++;
+            pick[lane] = own[bank][next[bank] % 128];
+            next[bank]++;
+          end
+          if (i < 400 && on_hot == 2) bursts++;
+          if (i == 400) begin
+            wait_det_drained(20000);
+            clocks(40);
+            mark = take_count;
+          end
+          send_beat(at_key(pick[0]), at_key(pick[1]));
+        end
+        wait_taken(mark, 60, first_cycle);
+        wait_taken(mark, 360, last_cycle);
+        rate = 450.0 / real'(last_cycle - first_cycle);
+        $display("pressure: bank %0d hot, %0.3f updates a cycle", hot, rate);
+        if (rate < 0.91) fail($sformatf("hot bank %0d took %0.3f updates a cycle, below 0.91", hot, rate));
+      end
+      if (bursts < 400) fail("testbench error: too few beats with both lanes on the hot bank");
+      checkpoint("pressure: each bank hot");
+    end
   endtask
 
   // geometry: beats before the first frame start, a start waiting for a late packet after reset
