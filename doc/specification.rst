@@ -102,8 +102,9 @@ leave in the next, so an entry can drain from the cycle after its allocation.
 An entry that is chosen takes no more hits, and a key equal to its key
 allocates a new entry. The file keeps a credit counter per bank, one per place in that
 bank's input queue, debits up to two a cycle and gets one back when the bank
-pops (DR-5). The queue is deep enough to cover the credit round trip (R1, R2
-and the return register), so one bank can still take an update every cycle.
+pops (DR-5). The queue has six places, which covers the six-cycle credit round trip (R1,
+R2, the bank's return register and the router's return register), so one bank
+can still take an update every cycle.
 An entry that is hit in the cycle in which it drains keeps that hit; the rule
 that the RTL follows is given in the model-checking note (Enza-VOX model
 checking).

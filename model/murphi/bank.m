@@ -4,6 +4,7 @@ const
   SATURATE:  3;        -- stands for 1,023
   MAX_DELTA: 2;        -- largest count carried by one update
   UPDATES:   4;        -- updates issued by the environment in one run
+  PUSHES:    2;        -- drain ports, both may push in one cycle
   QUEUE:     2;        -- input queue places
   ACTIVE:    3;        -- voxels that receive updates
   VOXELS:    6;        -- active voxels plus three background voxels
@@ -18,6 +19,7 @@ type
   total_t:   0..UPDATES*MAX_DELTA;
   issued_t:  0..UPDATES;
   fill_t:    0..QUEUE;
+  source_t:  0..2;     -- W, W1, W2
 
   word_t: record
     valid:  boolean;
@@ -35,10 +37,18 @@ type
     voxel:   voxel_t;  -- model only, never read by the pipeline
   end;
 
-  -- B1 and B2 hold the request and the word read for it
-  stage_t: record
+  -- B1 holds the request and the SRAM output
+  read_t: record
     request: request_t;
     data:    word_t;
+  end;
+
+  -- B2 holds the request, the captured read word and the address matches
+  -- against W, W1 and W2 that were formed in B1
+  compare_t: record
+    request: request_t;
+    data:    word_t;
+    forward: array [source_t] of boolean;
   end;
 
   write_t: record
@@ -47,18 +57,25 @@ type
     data:    word_t;
   end;
 
+  -- W2 keeps no address, its match is formed from W1's in B1
+  last_write_t: record
+    valid: boolean;
+    data:  word_t;
+  end;
+
 var
-  memory:    array [address_t] of word_t;
-  queue:     array [fill_t] of request_t;  -- place QUEUE stays empty, it feeds the shift
+  memory:     array [address_t] of word_t;
+  queue:      array [fill_t] of request_t;  -- place QUEUE stays empty, it feeds the shift
   queue_fill: fill_t;
-  b0:        request_t;
-  b1:        stage_t;
-  b2:        stage_t;
-  write_one: write_t;   -- driven by B2 one cycle ago, latched at the last edge
-  write_two: write_t;   -- driven by B2 two cycles ago
-  issued:    issued_t;
-  hits:      array [voxel_t] of total_t;   -- counts issued per voxel
-  dropped:   array [voxel_t] of total_t;   -- PROBE_DROPS per voxel
+  b0:         request_t;
+  b1:         read_t;
+  b2:         compare_t;
+  w:          write_t;       -- driven to the write port in this cycle, latched at the next edge
+  w1:         write_t;       -- latched at the last edge
+  w2:         last_write_t;  -- latched two edges ago, on the edge of B2's own read
+  issued:     issued_t;
+  hits:       array [voxel_t] of total_t;   -- counts issued per voxel
+  dropped:    array [voxel_t] of total_t;   -- PROBE_DROPS per voxel
 
 -- VOXEL TABLE
 -- Voxels 0 and 1 are x neighbours with one tag and homes 0 and 1.
@@ -113,16 +130,22 @@ begin
   r.valid := false;
 end;
 
-procedure clear_stage(var s: stage_t);
+procedure clear_read(var s: read_t);
 begin
   undefine s;
   s.request.valid := false;
 end;
 
-procedure clear_write(var w: write_t);
+procedure clear_compare(var s: compare_t);
 begin
-  undefine w;
-  w.valid := false;
+  undefine s;
+  s.request.valid := false;
+end;
+
+procedure clear_write(var x: write_t);
+begin
+  undefine x;
+  x.valid := false;
 end;
 
 procedure push(r: request_t);
@@ -143,6 +166,20 @@ begin
   clear_request(queue[QUEUE - 1]);
   clear_request(queue[QUEUE]);
   queue_fill := queue_fill - 1;
+end;
+
+procedure issue(v: voxel_t; d: delta_t);
+var r: request_t;
+begin
+  r.valid := true;
+  r.address := voxel_home(v);
+  r.tag := voxel_tag(v);
+  r.offset := 0;
+  r.delta := d;
+  r.voxel := v;
+  push(r);
+  issued := issued + 1;
+  hits[v] := hits[v] + d;
 end;
 
 -- CHECK HELPERS
@@ -177,6 +214,15 @@ begin
   return 0;
 end;
 
+-- B2's write sits in W for one cycle before the SRAM latches it, so the
+-- table shows it only once it has moved on to W1
+function write_pending(v: voxel_t): boolean;
+begin
+  return w.valid
+       & w.data.tag = voxel_tag(v)
+       & wrap(w.address + WORDS - w.data.offset) = voxel_home(v);
+end;
+
 function in_flight(v: voxel_t): total_t;
 var n: total_t;
 begin
@@ -189,6 +235,14 @@ begin
   return n;
 end;
 
+function settled(v: voxel_t): count_t;
+begin
+  if write_pending(v) then
+    return w.data.count;
+  end;
+  return stored(v);
+end;
+
 function request_consistent(r: request_t): boolean;
 begin
   return !r.valid
@@ -198,7 +252,8 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return queue_fill = 0 & !b0.valid & !b1.request.valid & !b2.request.valid;
+  return queue_fill = 0 & !b0.valid & !b1.request.valid & !b2.request.valid
+       & !w.valid & !w1.valid & !w2.valid;
 end;
 
 -- START
@@ -232,39 +287,48 @@ ruleset fill: 0..7 do
     end;
     queue_fill := 0;
     clear_request(b0);
-    clear_stage(b1);
-    clear_stage(b2);
-    clear_write(write_one);
-    clear_write(write_two);
+    clear_read(b1);
+    clear_compare(b2);
+    clear_write(w);
+    clear_write(w1);
+    undefine w2;
+    w2.valid := false;
     issued := 0;
   end;
 end;
 
 -- CLOCK EDGE
--- One firing is one rising edge of clk. arrival = ACTIVE means no update
--- in this cycle.
+-- One firing is one rising edge of clk. first and second are the updates
+-- pushed by the two drain ports at this edge, ACTIVE meaning none. A single
+-- push is always given as the first, since the queue takes port 1 alone
+-- like port 0.
 
-ruleset arrival: 0..ACTIVE; delta: delta_t do
+ruleset first: 0..ACTIVE; first_delta: delta_t; second: 0..ACTIVE; second_delta: delta_t do
   rule "clock"
-    (arrival = ACTIVE & delta = 1)
-    | (arrival < ACTIVE & issued < UPDATES & queue_fill < QUEUE)
+    (first = ACTIVE & first_delta = 1 & second = ACTIVE & second_delta = 1)
+    | (first < ACTIVE & issued < UPDATES & queue_fill < QUEUE
+       & second = ACTIVE & second_delta = 1)
+    | (first < ACTIVE & second < ACTIVE & PUSHES = 2
+       & issued + 1 < UPDATES & queue_fill + 1 < QUEUE)
   ==>
   var
     word:    word_t;
     written: write_t;
     again:   request_t;
-    read:    stage_t;
-    arriving: request_t;
+    read:    read_t;
+    matches: array [source_t] of boolean;
   begin
     clear_write(written);
     clear_request(again);
 
-    -- B2 compare, younger write first
+    -- B2 compare, youngest write first
     if b2.request.valid then
-      if write_one.valid & write_one.address = b2.request.address then
-        word := write_one.data;
-      elsif write_two.valid & write_two.address = b2.request.address then
-        word := write_two.data;
+      if w.valid & b2.forward[0] then
+        word := w.data;
+      elsif w1.valid & b2.forward[1] then
+        word := w1.data;
+      elsif w2.valid & b2.forward[2] then
+        word := w2.data;
       else
         -- a word read on the edge of its own write stays undefined here,
         -- so any decision taken on it stops the check
@@ -292,23 +356,47 @@ ruleset arrival: 0..ACTIVE; delta: delta_t do
       end;
     end;
 
-    -- B0 read port latches with the B2 write port
-    clear_stage(read);
+    -- Forward matches for B1, formed against B2 and W, which become W and
+    -- W1 at this edge, and against W1, which becomes W2
+    for s: source_t do
+      matches[s] := false;
+    end;
+    if b1.request.valid then
+      matches[0] := b2.request.valid & b2.request.address = b1.request.address;
+      matches[1] := w.valid & w.address = b1.request.address;
+      matches[2] := w1.valid & w1.address = b1.request.address;
+    end;
+
+    -- SRAM edge, B0 read and W write
+    clear_read(read);
     if b0.valid then
       read.request := b0;
-      if !(written.valid & written.address = b0.address) then
+      if !(w.valid & w.address = b0.address) then
         read.data := memory[b0.address];
       end;
     end;
 
-    if written.valid then
-      memory[written.address] := written.data;
+    if w.valid then
+      memory[w.address] := w.data;
     end;
 
     -- Shift
-    write_two := write_one;
-    write_one := written;
-    b2 := b1;
+    w2.valid := w1.valid;
+    if w1.valid then
+      w2.data := w1.data;
+    else
+      undefine w2.data;
+    end;
+    w1 := w;
+    w := written;
+
+    if b1.request.valid then
+      b2.request := b1.request;
+      b2.data := b1.data;
+      b2.forward := matches;
+    else
+      clear_compare(b2);
+    end;
     b1 := read;
 
     -- B0 load, re-entry ahead of the queue
@@ -320,17 +408,12 @@ ruleset arrival: 0..ACTIVE; delta: delta_t do
       clear_request(b0);
     end;
 
-    -- Arrival
-    if arrival < ACTIVE then
-      arriving.valid := true;
-      arriving.address := voxel_home(arrival);
-      arriving.tag := voxel_tag(arrival);
-      arriving.offset := 0;
-      arriving.delta := delta;
-      arriving.voxel := arrival;
-      push(arriving);
-      issued := issued + 1;
-      hits[arrival] := hits[arrival] + delta;
+    -- Queue push, port 0 first
+    if first < ACTIVE then
+      issue(first, first_delta);
+    end;
+    if second < ACTIVE then
+      issue(second, second_delta);
     end;
   end;
 end;
@@ -340,9 +423,9 @@ end;
 invariant "no hit lost or counted twice"
   forall v: voxel_t do
     hits[v] >= in_flight(v) + dropped[v]
-    & stored(v) = (hits[v] - in_flight(v) - dropped[v] > SATURATE
-                   ? SATURATE
-                   : hits[v] - in_flight(v) - dropped[v])
+    & settled(v) = (hits[v] - in_flight(v) - dropped[v] > SATURATE
+                    ? SATURATE
+                    : hits[v] - in_flight(v) - dropped[v])
   end;
 
 invariant "a voxel holds at most one word"
@@ -360,7 +443,7 @@ invariant "every stored word belongs to a known voxel"
 
 invariant "a voxel is counted in full or dropped in full"
   forall v: voxel_t do
-    dropped[v] = 0 | words_held(v) = 0
+    dropped[v] = 0 | (words_held(v) = 0 & !write_pending(v))
   end;
 
 invariant "a drop only after four words of other voxels"
@@ -390,6 +473,13 @@ cover "a read meets its own edge's write"
 
 cover "two updates of one voxel in B1 and B2"
   b1.request.valid & b2.request.valid & b1.request.voxel = b2.request.voxel;
+
+cover "B2 matches W, W1 and W2 at once"
+  b2.request.valid & w.valid & w1.valid & w2.valid
+  & b2.forward[0] & b2.forward[1] & b2.forward[2];
+
+cover "both drain ports push in one cycle"
+  queue_fill = 2 & !b0.valid;
 
 cover "a voxel at offset 1 in its neighbour's home word"
   holds(1, 0) & words_held(1) = 1;

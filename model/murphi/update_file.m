@@ -4,8 +4,8 @@ const
   PORTS:   2;          -- drain ports
   BANKS:   2;
   KEYS:    3;          -- voxels 0 and 1 in bank 0, voxel 2 in bank 1
-  STAGES:  2;          -- lane stages between intake and the file
-  DEPTH:   2;          -- input queue places per bank
+  STAGES:  1;          -- L5 only, the earlier lane stages hold with it
+  DEPTH:   3;          -- input queue places per bank, 6 in the RTL
   OFFERS:  6;          -- keys offered by the lanes in one run
 
 type
@@ -21,6 +21,13 @@ type
   count_t:       0..OFFERS;
 
   entry_t: record
+    valid:    boolean;
+    key:      key_t;
+    count:    count_t;
+    draining: boolean;   -- fire register, set by the select of the last cycle
+  end;
+
+  update_t: record
     valid: boolean;
     key:   key_t;
     count: count_t;
@@ -32,17 +39,19 @@ type
   end;
 
 var
-  file:     array [entry_index_t] of entry_t;  -- oldest first, packed
-  stage:    array [stage_index_t] of array [lane_t] of lane_slot_t;
-  stall:    boolean;                            -- registered room flag
-  credit:   array [bank_t] of queue_fill_t;
-  r1:       array [port_t] of entry_t;
-  r2:       array [port_t] of entry_t;
-  queue:    array [bank_t] of array [place_t] of entry_t;
-  fill:     array [bank_t] of queue_fill_t;
-  returned: array [bank_t] of boolean;          -- credit return register
-  offered:  count_t;
-  hits:     array [key_t] of count_t;           -- keys offered per voxel
+  file:      array [entry_index_t] of entry_t;  -- oldest first, packed
+  stage:     array [stage_index_t] of array [lane_t] of lane_slot_t;
+  stall:     boolean;                           -- registered room flag
+  credit:    array [bank_t] of queue_fill_t;
+  r1:        array [port_t] of update_t;
+  r2:        array [port_t] of update_t;
+  queue:     array [bank_t] of array [place_t] of update_t;
+  fill:      array [bank_t] of queue_fill_t;
+  returned:  array [bank_t] of boolean;         -- credit return register in the bank
+  returning: array [bank_t] of boolean;         -- its copy in the router, seen by the file
+  empty:     boolean;                           -- registered empty flag of the file
+  offered:   count_t;
+  hits:      array [key_t] of count_t;          -- keys offered per voxel
   delivered: array [key_t] of count_t;          -- counts popped by the banks
 
 function bank_of(k: key_t): bank_t;
@@ -57,6 +66,12 @@ procedure clear_entry(var e: entry_t);
 begin
   undefine e;
   e.valid := false;
+end;
+
+procedure clear_update(var u: update_t);
+begin
+  undefine u;
+  u.valid := false;
 end;
 
 procedure clear_slot(var s: lane_slot_t);
@@ -77,12 +92,94 @@ begin
   return n;
 end;
 
+-- DRAIN SELECT
+-- Formed from registered state only. The credit seen is the one left after
+-- this cycle's fires and with this cycle's return, so a selected entry is
+-- paid for when it fires in the next cycle.
+
+function firing(b: bank_t): 0..PORTS;
+var n: 0..PORTS;
+begin
+  n := 0;
+  for i: entry_index_t do
+    if file[i].valid & file[i].draining & bank_of(file[i].key) = b then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function credit_after(b: bank_t): queue_fill_t;
+begin
+  return credit[b] - firing(b) + (returning[b] ? 1 : 0);
+end;
+
+function waiting(i: entry_index_t): boolean;
+begin
+  return file[i].valid & !file[i].draining;
+end;
+
+function eligible(i: entry_index_t): boolean;
+begin
+  return waiting(i) & credit_after(bank_of(file[i].key)) >= 1;
+end;
+
+-- An entry behind an older waiting entry of its own bank needs two credits
+function effective(i: entry_index_t): boolean;
+begin
+  if !waiting(i) then
+    return false;
+  end;
+  if exists j: entry_index_t do
+       j < i & waiting(j) & bank_of(file[j].key) = bank_of(file[i].key)
+     end then
+    return credit_after(bank_of(file[i].key)) >= 2;
+  end;
+  return credit_after(bank_of(file[i].key)) >= 1;
+end;
+
+function older_effective(i: entry_index_t): entry_fill_t;
+var n: entry_fill_t;
+begin
+  n := 0;
+  for j: entry_index_t do
+    if j < i & effective(j) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Port 0 takes the oldest eligible entry, port 1 the effective entry with
+-- exactly one older effective entry
+function selected(p: port_t): entry_fill_t;
+begin
+  for i: entry_index_t do
+    if p = 0 & eligible(i)
+       & !(exists j: entry_index_t do j < i & eligible(j) end) then
+      return i;
+    end;
+    if p = 1 & effective(i) & older_effective(i) = 1 then
+      return i;
+    end;
+  end;
+  return ENTRIES;
+end;
+
 -- CHECK HELPERS
 
 function entry_count(e: entry_t; k: key_t): count_t;
 begin
   if e.valid & e.key = k then
     return e.count;
+  end;
+  return 0;
+end;
+
+function update_count(u: update_t; k: key_t): count_t;
+begin
+  if u.valid & u.key = k then
+    return u.count;
   end;
   return 0;
 end;
@@ -102,12 +199,12 @@ begin
     end;
   end;
   for p: port_t do
-    n := n + entry_count(r1[p], k) + entry_count(r2[p], k);
+    n := n + update_count(r1[p], k) + update_count(r2[p], k);
   end;
   for b: bank_t do
     for i: place_t do
       if i < fill[b] then
-        n := n + entry_count(queue[b][i], k);
+        n := n + update_count(queue[b][i], k);
       end;
     end;
   end;
@@ -133,6 +230,9 @@ begin
   if returned[b] then
     n := n + 1;
   end;
+  if returning[b] then
+    n := n + 1;
+  end;
   for p: port_t do
     if r1[p].valid & bank_of(r1[p].key) = b then
       n := n + 1;
@@ -142,6 +242,11 @@ begin
     end;
   end;
   return n;
+end;
+
+function arriving_key(l: lane_t; k: key_t): boolean;
+begin
+  return !stall & stage[STAGES - 1][l].valid & stage[STAGES - 1][l].key = k;
 end;
 
 function idle(): boolean;
@@ -166,17 +271,19 @@ begin
   end;
   stall := false;
   for p: port_t do
-    clear_entry(r1[p]);
-    clear_entry(r2[p]);
+    clear_update(r1[p]);
+    clear_update(r2[p]);
   end;
   for b: bank_t do
     credit[b] := DEPTH;
     for i: place_t do
-      clear_entry(queue[b][i]);
+      clear_update(queue[b][i]);
     end;
     fill[b] := 0;
     returned[b] := false;
+    returning[b] := false;
   end;
+  empty := true;
   offered := 0;
   for k: key_t do
     hits[k] := 0;
@@ -196,46 +303,46 @@ ruleset offer0: 0..KEYS; offer1: 0..KEYS; pop0: boolean; pop1: boolean do
     & (!pop1 | fill[1] > 0)
   ==>
   var
-    draining:  array [entry_index_t] of boolean;
-    available: array [bank_t] of queue_fill_t;
-    drained:   array [port_t] of entry_t;
+    drained:   array [port_t] of update_t;
     ports:     0..PORTS;
+    next_credit: array [bank_t] of queue_fill_t;
+    pick:      array [port_t] of entry_fill_t;
     arriving:  array [lane_t] of lane_slot_t;
     merged:    array [lane_t] of boolean;
     next_file: array [entry_index_t] of entry_t;
     kept:      entry_fill_t;
     free:      entry_fill_t;
-    taken:     0..LANES;
     holding:   boolean;
     popped:    array [bank_t] of boolean;
-    new_entry: entry_t;
-    head:      entry_t;
+    head:      update_t;
   begin
-    -- DRAIN SELECT
-    -- Oldest first, each against a credit of its own bank. An entry whose
-    -- bank has no credit is passed over, so one held bank never blocks
-    -- the drain of another.
-    for b: bank_t do
-      available[b] := credit[b];
-    end;
+    -- DRAIN PORTS
+    -- The entries fired by the last select leave with the count they hold
+    -- now, oldest on port 0.
     for p: port_t do
-      clear_entry(drained[p]);
+      clear_update(drained[p]);
     end;
     ports := 0;
     for i: entry_index_t do
-      draining[i] := false;
-      if file[i].valid & ports < PORTS & available[bank_of(file[i].key)] > 0 then
-        draining[i] := true;
-        available[bank_of(file[i].key)] := available[bank_of(file[i].key)] - 1;
-        drained[ports] := file[i];
+      if file[i].valid & file[i].draining then
+        drained[ports].valid := true;
+        drained[ports].key := file[i].key;
+        drained[ports].count := file[i].count;
         ports := ports + 1;
       end;
     end;
 
+    -- DRAIN SELECT FOR THE NEXT CYCLE
+    for b: bank_t do
+      next_credit[b] := credit_after(b);
+    end;
+    for p: port_t do
+      pick[p] := selected(p);
+    end;
+
     -- SEARCH AND MERGE
-    -- An entry selected for drain in this cycle is left out of the compare,
-    -- so a key that matches it allocates a new entry. The entry leaves with
-    -- the count it held at the start of the cycle.
+    -- A firing entry is left out of the compare, so a key that matches it
+    -- allocates a new entry. An entry selected in this cycle still merges.
     holding := stall;
     for l: lane_t do
       if !holding then
@@ -247,7 +354,7 @@ ruleset offer0: 0..KEYS; offer1: 0..KEYS; pop0: boolean; pop1: boolean do
     end;
 
     for i: entry_index_t do
-      if file[i].valid & !draining[i] then
+      if file[i].valid & !file[i].draining then
         for l: lane_t do
           if arriving[l].valid & arriving[l].key = file[i].key then
             file[i].count := file[i].count + 1;
@@ -261,46 +368,55 @@ ruleset offer0: 0..KEYS; offer1: 0..KEYS; pop0: boolean; pop1: boolean do
     if arriving[0].valid & arriving[1].valid & arriving[0].key = arriving[1].key
        & !merged[0] then
       merged[1] := true;
-      new_entry.valid := true;
-      new_entry.key := arriving[0].key;
-      new_entry.count := 2;
-    else
-      clear_entry(new_entry);
     end;
 
-    -- allocation only into entries free at the start of the cycle
+    -- NEXT FILE
+    -- Fired entries leave, the selected ones are marked to fire, and new
+    -- entries go in behind as the youngest, lane 0 first.
     free := ENTRIES - valid_entries();
-    taken := 0;
     kept := 0;
     for i: entry_index_t do
       clear_entry(next_file[i]);
     end;
     for i: entry_index_t do
-      if file[i].valid & !draining[i] then
+      if file[i].valid & !file[i].draining then
         next_file[kept] := file[i];
-        kept := kept + 1;
-      end;
-    end;
-    for l: lane_t do
-      if arriving[l].valid & !merged[l] then
-        assert taken < free "update file overflow, a detection is lost";
-        taken := taken + 1;
-        if l = 0 & new_entry.valid then
-          next_file[kept] := new_entry;
-        else
-          next_file[kept].valid := true;
-          next_file[kept].key := arriving[l].key;
-          next_file[kept].count := 1;
-        end;
+        next_file[kept].draining := (pick[0] = i | pick[1] = i);
         kept := kept + 1;
       end;
     end;
 
+    -- Lane 0 loads the lowest free entry and lane 1 the highest whenever
+    -- they are taken, hit or not, and an allocation sets the valid bit. The
+    -- two loads meet when a single entry is free and both lanes are taken.
+    if arriving[0].valid & !merged[0] then
+      assert free >= 1 "update file overflow on lane 0, a detection is lost";
+      next_file[kept].valid := true;
+      next_file[kept].key := arriving[0].key;
+      next_file[kept].count := (arriving[1].valid & arriving[1].key = arriving[0].key) ? 2 : 1;
+      next_file[kept].draining := false;
+      kept := kept + 1;
+    end;
+    if arriving[1].valid & !merged[1] then
+      assert free >= 1 & (!arriving[0].valid | free >= 2)
+             "update file overflow on lane 1, a detection is lost";
+      next_file[kept].valid := true;
+      next_file[kept].key := arriving[1].key;
+      next_file[kept].count := 1;
+      next_file[kept].draining := false;
+      kept := kept + 1;
+    end;
+
+    -- EMPTY FLAG
+    -- Set for the next cycle when no key is taken and every valid entry fires
+    empty := !arriving[0].valid & !arriving[1].valid
+           & forall i: entry_index_t do !file[i].valid | file[i].draining end;
+
     -- ROOM FLAG
     -- Raised for the next cycle when the entries free now, less the keys
-    -- that the file takes in this cycle, cannot take two more. It is formed
-    -- from registered state only.
-    stall := free < LANES + (arriving[0].valid ? 1 : 0) + (arriving[1].valid ? 1 : 0);
+    -- that the file takes in this cycle, cannot take two more. The free
+    -- count saturates at four as in the RTL.
+    stall := (free > 4 ? 4 : free) < LANES + (arriving[0].valid ? 1 : 0) + (arriving[1].valid ? 1 : 0);
     file := next_file;
 
     -- LANE STAGES
@@ -341,12 +457,12 @@ ruleset offer0: 0..KEYS; offer1: 0..KEYS; pop0: boolean; pop1: boolean do
             queue[b][i] := queue[b][i + 1];
           end;
         end;
-        clear_entry(queue[b][DEPTH - 1]);
+        clear_update(queue[b][DEPTH - 1]);
         fill[b] := fill[b] - 1;
       end;
     end;
 
-    -- QUEUE PUSH FROM R2
+    -- QUEUE PUSH FROM R2, PORT 0 FIRST
     for p: port_t do
       if r2[p].valid then
         assert fill[bank_of(r2[p].key)] < DEPTH "bank input queue overflow";
@@ -360,8 +476,11 @@ ruleset offer0: 0..KEYS; offer1: 0..KEYS; pop0: boolean; pop1: boolean do
     r1 := drained;
 
     -- CREDITS
+    -- A pop loads the bank's return register, and the router registers it
+    -- once more before the file sees it
     for b: bank_t do
-      credit[b] := available[b] + (returned[b] ? 1 : 0);
+      credit[b] := next_credit[b];
+      returning[b] := returned[b];
       returned[b] := popped[b];
     end;
   end;
@@ -384,6 +503,14 @@ invariant "credits match the free queue places"
     credit[b] <= DEPTH
     & credit[b] + credits_out(b) = DEPTH
   end;
+
+invariant "a fire is covered by a credit"
+  forall b: bank_t do
+    firing(b) <= credit[b]
+  end;
+
+invariant "the empty flag is exact"
+  empty = (valid_entries() = 0);
 
 invariant "queue within its depth"
   forall b: bank_t do
@@ -414,4 +541,22 @@ cover "an entry counts three"
 cover "a voxel in the file and in R1"
   exists i: entry_index_t do
     file[i].valid & r1[0].valid & r1[0].key = file[i].key
+  end;
+
+cover "a key meets its entry in the cycle the entry is selected"
+  exists i: entry_index_t do
+    selected(0) = i & file[i].valid
+    & exists l: lane_t do arriving_key(l, file[i].key) end
+  end;
+
+cover "a key meets its entry in the cycle the entry fires"
+  exists i: entry_index_t do
+    file[i].valid & file[i].draining
+    & exists l: lane_t do arriving_key(l, file[i].key) end
+  end;
+
+cover "an entry without credit is passed over"
+  exists i: entry_index_t do
+    file[i].valid & !file[i].draining & !eligible(i)
+    & selected(0) != ENTRIES & selected(0) > i
   end;

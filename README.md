@@ -40,6 +40,32 @@ listed in `signoff/pending` with its figure and cause.
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest not run | commit 376a1bc |
 | hand-off views (GDS, LEF, Liberty, netlist) | one clean run | not produced | |
 
+## Verification
+
+- The self-checking testbench (`tb/`) has twelve runs, written from the
+  specification and reading only the ports: the flight-line workload, merges,
+  probing, the grid, back-pressure, geometry swaps, sweeps, windows, each reset
+  alone, the registers, and the model-checking scenarios. They pass on the RTL
+  through `signoff` in about 15 s of runs. The bench's SRAM model returns
+  random data for a read that meets a write of the same word.
+- Coverage reaches 100% of lines and 98.8% of branches, and 28 of 30 drawn
+  mutants and 20 of 20 control mutants are caught (commit 21ab52e). The two
+  survivors are lost resets that no port can show: the first stage of the
+  configuration reset synchronizer, whose loss only moves the release by one
+  `cfg_clk` edge, and the update file's drain-select register, which every
+  reset of at least two clock edges reloads with zero.
+- The bank pipeline and the update file's merge against drain are
+  model-checked in Murphi (`make model`, doc/model_checking.rst).
+- The reference model (`model/`) reproduces the expected voxels of the
+  workload, and its 23 unit tests use hand-worked values.
+- Own checks (`checks/`): a four-state Icarus run with no unknown control
+  output after either reset, a scan shift through all eight chains of the
+  placed netlist, the requirement-9 report and utilization.
+
+Not run yet: gate-level simulation, equivalence, the crossings and structure
+checks of the final netlist, timing with extracted parasitics, power, IR drop,
+DRC and LVS. They need the routed database.
+
 ## Layout of the repository
 
 | folder | content |
@@ -67,7 +93,7 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, and the flow through global placement with its checks and sign-off's early run |
-| `make model` | runs the Murphi models (outside CI, about two minutes) |
+| `make model` | runs the Murphi models (outside CI, about four and a half minutes) |
 | `make bench` | the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, in `build/orfs` |
 
