@@ -17,9 +17,13 @@ the cells coloured by density.
 
 ## Status
 
-The design is **not signed off**. It is placed, but the clock tree, routing,
-the layout checks and the full `signoff` run are still open. Every miss is
-listed in `signoff/pending` with its figure and cause.
+The design is **not signed off**. It is placed within the trial's timing
+bound, its clock tree is built and it routes globally with no overflow, but
+detailed routing, the layout checks, the hand-off views and the full `signoff`
+run are still open, and RTL freeze has not been declared. Every known miss is
+listed in `signoff/pending` with its figure and cause. The runs P1 to P10, C1
+to C4 and G1, G2 were made while the RTL was still changing, and each record
+in `runs/` names its netlist.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
