@@ -1,7 +1,7 @@
 # VERIFICATION TARGETS
 SIGNOFF_CONFIG := signoff/enza_vox.toml
 
-.PHONY: model model-test bench function signoff-full ci
+.PHONY: model model-test bench function signoff ci
 
 # Murphi models of the bank and the update file, outside CI
 model:
@@ -18,6 +18,16 @@ bench:
 # The function checks that CI runs at every landing
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# Full sign-off: the flow to GDS, every check of the command, then the project's own checks
+FINAL_ODB := build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
+
+signoff:
+	$(MAKE) final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks CHECK_ODB=$(CURDIR)/$(FINAL_ODB) CHECK_STAGE=route || status=1; \
+	exit $$status
 
 # CI: every step runs, and the tally line closes the log
 CI_STEPS := model-test function xcheck ci-flow

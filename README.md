@@ -99,6 +99,7 @@ Debian's `rumur`.
 | `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, and the flow through global placement with its checks and sign-off's early run |
 | `make model` | runs the Murphi models (outside CI, about four and a half minutes) |
 | `make bench` | the testbench through `signoff` |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, in `build/orfs` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow's stages, in `build/orfs` |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks (not yet run to completion) |
 
 `build/` is where every tool writes. It may be a link to a larger disk.
