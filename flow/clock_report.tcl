@@ -28,11 +28,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # ARRIVAL AT EACH SINK
-# Midway between the early and late arrival, as the port budgets take it.
+# The rising edge, midway between its early and late arrival, as the port
+# budgets take it.
 proc arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set late [[sta::vertex_worst_arrival_path $vertex max] arrival]
-    set early [[sta::vertex_worst_arrival_path $vertex min] arrival]
+    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
     return [expr {($late + $early) / 2.0 / 1e-9}]
 }
 

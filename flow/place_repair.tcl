@@ -3,8 +3,13 @@
 # clocks and legalized again. Hold waits for the clock tree. The platform asks
 # for sizing within one footprint, which leaves most of this kit's drive
 # strengths out of reach, so the flags are given here in full.
+source $::env(DESIGN_FLOW_DIR)/rebuffer_chains.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -verbose
+}
+
 detailed_placement
 optimize_mirroring
 utl::info FLW 910 "Placement violations after setup repair: [check_placement -verbose]"

@@ -5,11 +5,18 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
 
-# SETUP AND HOLD REPAIR
-# Both corners are loaded, so hold is repaired at slow and fast alike. The SRAM
-# inputs driven straight from bank flops need the most, about 1 ns at slow. The
-# flags are given in full because the platform holds sizing to one footprint.
+# SETUP REPAIR
+# The flags are given in full because the platform holds sizing to one
+# footprint. Rebuffer chains are taken out as after placement.
+source $::env(DESIGN_FLOW_DIR)/rebuffer_chains.tcl
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -verbose
+}
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired at slow and fast alike. The SRAM
+# inputs driven straight from bank flops need the most, about 1 ns at slow.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement

@@ -2,12 +2,17 @@ Runs
 ====
 
 Every run goes through the flow in ``flow/`` with ``make`` at the top level
-(``synth``, ``floorplan``, ``place``, ``place-report``, ``ci-flow``), on eight
-threads. Timing is the slow corner (1.08 V, 125 C) in mode func, with ideal
-clocks, 5% derate, 0.25 ns setup and 0.05 ns hold uncertainty and placement
-parasitics, as ``flow/timing_by_unit.tcl`` reads it. Hold is the worst of
-both corners. Area is the placed standard-cell area; the eight SRAMs add
-1,205,201 um2.
+(``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``,
+the reports ``place-report``, ``cts-report`` and ``route-report``, and
+``ci-flow``), on eight threads. Timing is the slow corner (1.08 V, 125 C) in
+mode func, with 5% derate, 0.25 ns setup and 0.05 ns hold uncertainty, as
+``flow/timing_by_unit.tcl`` reads it: ideal clocks and placement parasitics
+at placement, propagated clocks after the tree, global-route parasitics at
+global routing and extracted ones after detailed routing. Hold is the worst of
+both corners, read with both loaded in one session. From the clock tree on,
+that reads the detection inputs up to 0.08 ns worse than a session for each
+corner does (see C1). Area is the placed standard-cell area, and the eight
+SRAMs add 1,205,201 um2.
 
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 run   change                                       stage      WNS (ns)  TNS (ns)   hold     overflow   DRC   area (um2)   record
@@ -19,12 +24,33 @@ P3    fence released, placement not timing-driven  placement  -10.74    -11,700 
 P4    timing-driven, buffers moved into the fence  placement  -4.56     -2,427     -0.46    not run    n/a   1,182,096    p4_placement.rst
 P5    P4 on the next RTL                           placement  -1.49     -81        -0.50    not run    n/a   1,046,905    p4_placement.rst
 P6    P5 on the next RTL, from a clean build       placement  -1.24     -31        -0.34    not run    n/a   1,092,136    p6_placement.rst
+P7    P6 with setup repair after placement         placement  -0.02     -0.03      -0.34    not run    n/a   1,093,568    p7_placement_repair.rst
+P8    P7 on the reworked update file               placement  +0.01     0          -0.35    not run    n/a   1,109,477    p8_c1_clock_tree.rst
+C1    clock tree on P8, setup and hold repair      clock tree +0.01     0          +0.03    not run    n/a   1,222,548    p8_c1_clock_tree.rst
+P9    P8 on the next RTL                           placement  -0.45     -0.59      -0.39    not run    n/a   1,106,797    p9_p10_rebuffer_chains.rst
+P10   P9 with rebuffer chains removed              placement  -0.00     -0.00      -0.39    not run    n/a   1,106,693    p9_p10_rebuffer_chains.rst
+C2    clock tree on P9, stopped during repair      clock tree -0.25     n/a        n/a      not run    n/a   not read     c2_c4_clock_tree_repair.rst
+C3    clock tree on P10                            clock tree -0.80     -1.64      +0.01    not run    n/a   1,225,638    c2_c4_clock_tree_repair.rst
+C4    C3 with rebuffer chains removed              clock tree -0.19     -0.80      +0.01    not run    n/a   1,224,664    c2_c4_clock_tree_repair.rst
+G1    global route of C4, stopped during repair    global rt. -0.85     -92.4      n/a      0          n/a   not read     g1_g2_global_route.rst
+G2    G1 without repair at global routing          global rt. -1.19     -121.9     -0.24    0          n/a   1,226,008    g1_g2_global_route.rst
+P11   P10 on the RTL with the shortened paths      placement  -0.28     -0.93      -0.40    not run    n/a   1,107,969    p11_committed_rtl.rst
+C5    clock tree on P11                            clock tree -0.61     -4.87      +0.02    not run    n/a   1,227,509    c5_clock_tree.rst
+G3    C5 with Metal2 and Metal3 held back          global rt. -2.40     -197.4     -0.35    0          n/a   1,228,837    g3_layer_adjustment.rst
+R1    detailed route of G2, stopped after pass 1   det. route n/a       n/a        n/a      0          21488 not read     r1_detailed_route.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
-figures belong to the netlist it synthesized. No run has been routed: the
-overflow and DRC columns wait for the route stage. Placement reports a
-weighted routing congestion instead, in each record.
+figures belong to the netlist it synthesized. Up to the clock tree the
+overflow column is empty, and placement reports a weighted routing congestion
+instead, in each record. At global routing WNS and TNS are read on
+global-route parasitics.
+
+Runs up to G2 and R1 are in the variant ``base``. P11, C5 and G3 are in
+``r2``, started from synthesis because the last RTL change arrived with file
+dates older than the netlist in ``base``. Detailed routing has not yet
+finished on any database, so no run has a DRC count or extracted timing. R1's
+count is the router's own after its second pass.
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
