@@ -11,31 +11,32 @@ its height layer. The block is one flat IHP SG13G2 hard macro, closed at
 
 ![Placed layout](runs/placement.png)
 
-The picture is placement P10 (`runs/`): the eight SRAMs in two columns of
+The picture is placement P11 (`runs/`), the committed RTL: the eight SRAMs in two columns of
 facing pairs, the update file's fence beside the lanes in the west region, and
 the cells coloured by density.
 
 ## Status
 
 The design is **not signed off**. It is placed within the trial's timing
-bound, its clock tree is built and it routes globally with no overflow, but
-detailed routing, the layout checks, the hand-off views and the full `signoff`
+bound, its clock tree is built and it routes globally with no overflow, but setup
+misses on the lanes' ray product after the tree, detailed routing, the layout checks, the hand-off views and the full `signoff`
 run are still open, and RTL freeze has not been declared. Every known miss is
-listed in `signoff/pending` with its figure and cause. The runs P1 to P10, C1
-to C4 and G1, G2 were made while the RTL was still changing, and each record
+listed in `signoff/pending` with its figure and cause. The runs P1 to P11, C1
+to C5 and G1 to G3 were made while the RTL was still changing, and each record
 in `runs/` names its netlist.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
-| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | -0.00 ns placed (bound of the trial -0.43 ns); +0.01 ns after the clock tree | P10; C1 on P8 |
-| hold, 50 ps uncertainty, slow and fast corners | worst hold slack >= 0 | +0.03 ns at both corners after the clock tree | C1 on P8 |
+| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | -0.28 ns placed (trial bound -0.43 ns), -0.61 ns after the clock tree, -2.40 ns on global-route parasitics, all on the lanes' ray product and, at global route, the update file | P11, C5, G3 (committed RTL) |
+| hold, 50 ps uncertainty, slow and fast corners | worst hold slack >= 0 | +0.02 ns at both corners after the clock tree, with 778 delay cells mostly at the SRAM inputs | C5 |
 | configuration clock 50 MHz, asynchronous | crossings bounded | request, acknowledge and held data bounded to 8.51 ns, hold cut, each with its reason | `signoff --early`, P6 |
-| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | against the mean clock arrival | in both modes' SDC; port registers within 0.12 ns of the mean (limit 0.5 ns) | `signoff --early`; C1 |
+| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | against the mean clock arrival | in both modes' SDC; port registers within 0.16 ns of the mean (limit 0.5 ns) | `signoff --early`; C5 |
 | modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (seven of 1,136 or 1,137 flops on clk, one of 63 on cfg_clk) shift correctly; 76 clock gates | `make scan-shift` on P10 |
 | outline about 1.4:1 at 54% starting utilization | 1.4, 54% | 1.40, 54.0% at the floorplan; 56.0% placed | P6, P10 |
 | edges: det west, vox east, geo, cfg, clocks south, scan north | sides | all ports on their sides, clk in the middle of the south edge | `check_floorplan.py`, P6 |
 | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, grid on Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs, nothing on TopMetal2 | `check_floorplan.py`, P6 |
 | static IR drop within 3% per rail | 3% | not measured yet | |
+| routing | no overflow, no DRC | global routing with no overflow; the first detailed route left 21,488 violations on Metal2 after two passes and was stopped | G2, G3, R1 |
 | throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | bench `workload`, commit 376a1bc |
 | update file entries | 16 to 32 | 16 | |
 | one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 | +0.097 ns and +1.55 ns placed | `make requirement9` on P10 |
