@@ -60,7 +60,7 @@ in `runs/` names its netlist.
   `cfg_clk` edge, and the update file's drain-select register, which every
   reset of at least two clock edges reloads with zero.
 - The bank pipeline and the update file's merge against drain are
-  model-checked in Murphi (`make model`, doc/model_checking.rst).
+  model-checked in Murphi (`make model`, and the model-checking note in `doc/`).
 - The reference model (`model/`) reproduces the expected voxels of the
   workload, and its 23 unit tests use hand-worked values.
 - Own checks (`checks/`): a four-state Icarus run with no unknown control
