@@ -5,9 +5,9 @@ CHECK_STAGE   ?= place
 CHECK_THREADS ?= 2
 OPENROAD_RUN  := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks xcheck scan-shift requirement9 utilization
+.PHONY: checks xcheck scan-shift requirement9 utilization clock-skew
 
-checks: xcheck scan-shift requirement9 utilization
+checks: xcheck scan-shift requirement9 utilization clock-skew
 
 # Icarus four-state run of the RTL: no control output unknown after rst_n or cfg_rst_n
 xcheck:
@@ -25,3 +25,10 @@ requirement9:
 # Utilization as (cell + macro area) / core area, and placed cells by kind
 utilization:
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD_RUN) checks/utilization.tcl
+
+# Insertion delay, skew and port registers against the mean arrival, one corner a session
+clock-skew:
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_ODB) CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=flow/enza_vox.sdc \
+			$(OPENROAD_RUN) flow/clock_report.tcl || exit 1; \
+	done

@@ -16,10 +16,18 @@ read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 source $platform/setRC.tcl
-if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "grt"} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "cts"}]
+switch $stage {
+    place - cts {
+        estimate_parasitics -placement
+    }
+    grt {
+        estimate_parasitics -global_routing
+    }
+    route {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
 }
 
 # TREE
@@ -91,3 +99,15 @@ puts "  latest   $high_pin"
 dict for {name value} $sram_arrivals {
     puts [format "%s: %-44s %.3f ns, %+.3f ns from the mean" $corner $name $value [expr {$value - $mean}]]
 }
+
+# PORT REGISTER LIMIT
+# Each port register's clock must arrive within 0.5 ns of the mean, so that
+# the port budgets hold at the chip level.
+if {$count == 0} {
+    utl::error FLW 931 "No port register found on clk"
+}
+if {$high > 0.5 || $low < -0.5} {
+    utl::error FLW 932 [format "%s: a port register lies %+.3f ns from the mean, over 0.5 ns" $corner \
+        [expr {$high > -$low ? $high : $low}]]
+}
+puts "$corner: port registers within 0.5 ns of the mean"

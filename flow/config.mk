@@ -79,10 +79,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
-# Global-route parasitics read the lane paths about 1.1 ns worse than the tree
-# stage did, and repair there rebuilt rebuffer chains for minutes without
-# closing them. Setup is read again after extraction instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics sizes only, as global_route_layers.tcl
+# sets it up. The stock repair rebuilt rebuffer chains there for minutes (G1).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 # Fill only. Decap cells added after routing can break spacing to the wires.

@@ -8,3 +8,14 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# G3 read 2.4 ns worse here than after the tree, on weak drivers of long nets
+# (a buf_1 on 0.17 pF, a flop output on 0.27 pF). The stock repair keeps to one
+# footprint and buffers, which strung chains in G1, so this stage sizes only
+# and then repairs hold. The procedure is the flow's own, redefined for this stage.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+proc ::repair_timing_helper {args} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
