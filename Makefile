@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-report cts cts-report grt grt-report route route-report final ci-flow
+.PHONY: synth floorplan place place-report cts cts-report grt grt-report route route-report eco final ci-flow
 
 # FLOW
 synth:
@@ -63,7 +63,22 @@ route-report:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
 		| tee $(REPORTS)/timing_by_unit_route.txt
 
+# Setup by sizing and hold on extracted parasitics, then routed again. The
+# result replaces the routed database that the finishing stages read.
+ECO_ODB := $(RESULTS)/5_4_eco.odb
+
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+	cp $@ $(RESULTS)/5_route.odb
+
 final:
+	$(ORFS) route
+	$(MAKE) eco
 	$(ORFS) finish
 
 # CI

@@ -133,6 +133,7 @@ module enza_vox #(
   logic        active_set;
   logic [1:0]  lane_valid;
   logic        lane_set;
+  logic        lane_set_next;
   logic [1:0][4:0]  lane_row;
   logic [1:0][6:0]  lane_col;
   logic [1:0][13:0] lane_range;
@@ -154,6 +155,7 @@ module enza_vox #(
     .active_set       (active_set),
     .lane_valid       (lane_valid),
     .lane_set         (lane_set),
+    .lane_set_next    (lane_set_next),
     .lane_row         (lane_row),
     .lane_col         (lane_col),
     .lane_range       (lane_range),
@@ -182,7 +184,7 @@ module enza_vox #(
     .active_set       (active_set),
     .shadow_committed (shadow_committed),
     .geometry_valid   (geometry_valid),
-    .ray_set          (lane_set),
+    .ray_set_next     (lane_set_next),
     .boresight        (boresight),
     .col_step         (col_step),
     .row_step         (row_step),

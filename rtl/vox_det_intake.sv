@@ -20,6 +20,7 @@ module vox_det_intake (
   // D0 TO THE LANES
   output logic [1:0]  lane_valid,
   output logic        lane_set,
+  output logic        lane_set_next,      // lane_set after this edge
   output logic [1:0][4:0]  lane_row,
   output logic [1:0][6:0]  lane_col,
   output logic [1:0][13:0] lane_range,
@@ -69,6 +70,8 @@ module vox_det_intake (
   logic        d0_valid;
   logic        d0_start;
   logic        d0_set;                   // set that projects the beat, swapped in by its own start
+  logic        d0_set_next;
+  logic        start_next;
   logic [1:0][26:0] d0_slot;              // valid, row, col, range
   logic        d0_release;
   logic        d0_load;
@@ -121,6 +124,9 @@ module vox_det_intake (
   // for a committed shadow, for the window decision and for the sweep to end.
   assign d0_release = d0_valid && !stall && !freeze && (!d0_start || (!hold && shadow_committed && !window_complete));
 
+  assign start_next = skid_pop ? skid_out[26] : (bypass && pin_data[26]);
+  assign d0_set_next = d0_load ? active_set ^ frame_opened ^ start_next : d0_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d0_valid <= 1'b0;
@@ -128,10 +134,10 @@ module vox_det_intake (
       d0_set <= 1'b0;
       in_frame <= 1'b0;
     end else begin
+      d0_set <= d0_set_next;
       if (d0_load) begin
         d0_valid <= skid_pop || bypass;
-        d0_start <= skid_pop ? skid_out[26] : (bypass && pin_data[26]);
-        d0_set <= active_set ^ frame_opened ^ (skid_pop ? skid_out[26] : (bypass && pin_data[26]));
+        d0_start <= start_next;
       end
       if (frame_opened) begin
         in_frame <= 1'b1;
@@ -156,6 +162,7 @@ module vox_det_intake (
   // The active set only changes when D0 releases a frame start, so the set of
   // a beat is known when it loads
   assign lane_set = d0_set;
+  assign lane_set_next = d0_set_next;
 
   // Beats ahead of the first frame start after reset are dropped here
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane

@@ -18,8 +18,8 @@ module vox_geometry (
   output logic        geometry_valid,       // a set has committed since reset
 
   // SETS
-  input  logic        ray_set,
-  output logic [2:0][19:0] boresight,       // of ray_set
+  input  logic        ray_set_next,         // set of the beat in D0 after this edge
+  output logic [2:0][19:0] boresight,       // of the beat in D0
   output logic [2:0][19:0] col_step,
   output logic [2:0][19:0] row_step,
   output logic [1:0][2:0][23:0] origin
@@ -112,11 +112,34 @@ module vox_geometry (
     end
   end
 
+  // RAY WORDS OF THE BEAT IN D0
+  // A copy of the boresight and step words of the set that D0's beat projects
+  // with. It is loaded with the beat and follows every later write to that set,
+  // so it always equals the selected set. The lanes' first stage then starts
+  // from these flops, not from the set select behind D0's set register.
+  logic [1:0][8:0][19:0] ray_next;
+  logic [8:0][19:0]      ray_words;
+
+  for (genvar set = 0; set < 2; set++) begin : gen_ray_next
+    for (genvar word = 0; word < 9; word++) begin : gen_word
+      assign ray_next[set][word] = (taken && (active_set != set[0]) && (word_count == 4'(word + 3)))
+                                 ? pin_data[19:0] : gen_set[set].word_data[word + 3][19:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ray_words <= '0;
+    end else begin
+      ray_words <= ray_set_next ? ray_next[1] : ray_next[0];
+    end
+  end
+
   // SET OUTPUTS
   for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
-    assign boresight[axis] = ray_set ? gen_set[1].word_data[3 + axis][19:0] : gen_set[0].word_data[3 + axis][19:0];
-    assign col_step[axis] = ray_set ? gen_set[1].word_data[6 + axis][19:0] : gen_set[0].word_data[6 + axis][19:0];
-    assign row_step[axis] = ray_set ? gen_set[1].word_data[9 + axis][19:0] : gen_set[0].word_data[9 + axis][19:0];
+    assign boresight[axis] = ray_words[axis];
+    assign col_step[axis] = ray_words[3 + axis];
+    assign row_step[axis] = ray_words[6 + axis];
     assign origin[0][axis] = gen_set[0].word_data[axis];
     assign origin[1][axis] = gen_set[1].word_data[axis];
   end
