@@ -169,8 +169,8 @@ settled in the specification (Enza-VOX interface) and given a bench case.
 Changes after the plan
 ----------------------
 
-Three changes made while the RTL was written alter the plan's timing. Each was
-worked through the same way, with the case that would break it.
+Four changes made while the RTL was written or closed alter the plan's timing.
+Each was worked through the same way, with the case that would break it.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +210,16 @@ worked through the same way, with the case that would break it.
        state. A chosen entry takes no more hits, and a key equal to its key
        allocates a new entry.
      - Murphi update-file model; bench ``merge``, ``corners``
+   * - DR-20
+     - medium
+     - The lanes' first stage selected the geometry set behind D0's set
+       register, whose fanout tree and select took 1.9 ns before the Booth
+       rows began, and the stage missed setup by 1.29 ns on global-route
+       parasitics (run G3). A copy loaded only with the beat would miss the
+       shadow words that arrive while a frame-start beat waits in D0.
+     - The boresight and step words of the beat's set are registered with the
+       beat's set and follow every later write to that set, so the copy
+       always equals the selected set. Lane behaviour is unchanged cycle for
+       cycle.
+     - bench ``geometry``, ``corners``; a random comparison against the
+       previous RTL of the intake and geometry units

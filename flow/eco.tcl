@@ -25,17 +25,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# SETUP BY SIZING
-# Only sizing is allowed on routed nets. Buffer removal, pin swaps and cloning
-# would rewire nets whose wires stay in place, so they are left out. Setup is
-# repaired before hold so that hold buffers see the final drive strengths.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_pin_swap -skip_gate_cloning -verbose
+# REPAIR ON EXTRACTED PARASITICS
+# Long nets read up to 1.8 times the capacitance here that global routing
+# estimated (run E1), so slew, load and setup are repaired again before hold.
+# Buffer removal, pin swaps and cloning would rewire nets whose wires stay in
+# place, so they are left out, and so is mirroring, which would move every
+# flipped cell's nets.
+repair_design -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
 
 detailed_placement
-optimize_mirroring
 utl::info FLW 941 "Placement violations after the ECO: [check_placement -verbose]"
 
 # NETS TO ROUTE AGAIN

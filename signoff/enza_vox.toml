@@ -1,6 +1,10 @@
 include = "signoff/enza_vox.limits.toml"
 design = "design.json"
 
+# The flat block has about 80,000 cells, and the gate-level runs and decks take
+# several times a small design's time.
+patience = 3
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/enza_vox/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb"

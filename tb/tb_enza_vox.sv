@@ -329,6 +329,63 @@ module tb_enza_vox;
       end
     endfunction
 
+    static function automatic int signed_random(input int low, input int high);
+      int magnitude = $urandom_range(low, high);
+      return $urandom_range(1) ? magnitude : -magnitude;
+    endfunction
+
+    // Geometry near the middle of the grid with every word far from zero, for detections with row
+    // and column 1 to 7 and range 48 to 80
+    static function automatic packet_t tilted_packet();
+      packet_t packet;
+      for (int axis = 0; axis < 3; axis++) begin
+        bit vertical = axis == 2;
+        packet[axis] = vertical ? $urandom_range(28 * 256, 36 * 256) : $urandom_range(160 * 256, 352 * 256);
+        packet[3 + axis] = signed_random(260, vertical ? 800 : 2700);
+        packet[6 + axis] = signed_random(260, vertical ? 500 : 1500);
+        packet[9 + axis] = signed_random(260, vertical ? 500 : 1500);
+      end
+      return packet;
+    endfunction
+
+    // True when the detection lands on another voxel, or outside the grid, once any one word of the
+    // packet is replaced by the word that the set held before
+    static function automatic bit stale_word_moves(input packet_t packet, input packet_t old, input logic [27:0] slot);
+      int key = project(packet, slot);
+      for (int word = 0; word < 12; word++) begin
+        packet_t mixed = packet;
+        mixed[word] = old[word];
+        if (project(mixed, slot) == key) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Detection of a tilted packet on a home clear of all taken so far, optionally one that every
+    // stale word moves
+    static function automatic logic [27:0] clear_detection(input packet_t packet, input packet_t old, input bit telling,
+                                                           ref bit taken [int]);
+      for (int tries = 0; tries < 1000; tries++) begin
+        logic [27:0] slot = detection($urandom_range(1, 7), $urandom_range(1, 7), $urandom_range(48, 80));
+        int key = project(packet, slot);
+        if (key >= 0 && home_clear(fold(key), taken) && (!telling || stale_word_moves(packet, old, slot))) begin
+          taken[fold(key)] = 1;
+          return slot;
+        end
+      end
+      return NO_DETECTION;
+    endfunction
+
+    static function automatic bit telling_start(input packet_t old, ref bit taken [int], output packet_t packet,
+                                                output logic [27:0] first, output logic [27:0] second);
+      for (int tries = 0; tries < 50; tries++) begin
+        packet = tilted_packet();
+        first = clear_detection(packet, old, 1'b1, taken);
+        second = clear_detection(packet, old, 1'b1, taken);
+        if (first[27] && second[27]) return 1;
+      end
+      return 0;
+    endfunction
+
     // Every voxel of a box in the grid, listed under its slot
     static function automatic void box_slots(input int x0, input int y0, input int z0, ref int members [int][$]);
       for (int index = 0; index < 4096; index++) begin
@@ -1488,8 +1545,9 @@ module tb_enza_vox;
 
   // pressure: two new voxels a cycle at full rate, every drain aimed at one bank (DR-5), one hot bank
   // that also probes, every bank held back by probe storms with the update file full (DR-3), two
-  // banks held back by probe chains with each lane on its own bank, each bank in turn hot at full
-  // rate after bursts of two drains a cycle to it; no detection may be lost
+  // banks held back by probe chains with each lane on its own bank, lane 1 pushed down to the low
+  // entries of the update file by a slow bank, each bank in turn hot at full rate after bursts of two
+  // drains a cycle to it; no detection may be lost
   task automatic test_pressure();
     longint mark;
     longint first_cycle;
@@ -1561,6 +1619,51 @@ module tb_enza_vox;
       checkpoint("pressure: probe chains in two banks");
     end
 
+    // Lane 1 brings the voxels of one slow bank and lane 0 those of the other seven, each alone on its
+    // home. The slow bank's voxels form chains of four on one home, so that the bank probes and takes
+    // about 0.3 updates a cycle while its queue stays full. Lane 1's entries wait and lane 0's drain
+    // at once, so lane 1, which takes the highest free entry, is pushed down to entries 2 and 1, each
+    // last used by a voxel of another bank. Such an entry must drain against the slow bank's credits,
+    // or that bank's queue overflows and a count comes out wrong or the bank stops. Banks 3 and 6 are
+    // slow in turn. Lane 1 can never take entry 0, since two entries are free whenever keys are taken.
+    begin
+      int members [int][$];
+      int other [8][$];
+      int slow_banks [2] = '{3, 6};
+
+      open_box(0, 32, 22);
+      send_start(NO_DETECTION, NO_DETECTION);
+      Grid::box_slots(0, 32, 22, members);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int home = 511; home >= 0 && other[bank].size() < 48; home--)
+          if (members.exists(bank * 512 + home)) other[bank].push_back(members[bank * 512 + home][0]);
+        if (other[bank].size() < 48) fail("testbench error: too few homes in a bank of the box");
+      end
+
+      foreach (slow_banks[turn]) begin
+        int slow = slow_banks[turn];
+        int chain [$];
+        int last = -4;
+
+        // chains end well below the homes of the single voxels
+        for (int home = 0; home < 448 && chain.size() < 32; home++)
+          if (home >= last + 4 && members.exists(slow * 512 + home) && members[slow * 512 + home].size() == 4) begin
+            foreach (members[slow * 512 + home][i]) chain.push_back(members[slow * 512 + home][i]);
+            last = home;
+          end
+        if (chain.size() < 32) fail("testbench error: too few chains of four voxels");
+
+        // every chain voxel once, then only the third and fourth of each chain, which probe twice and
+        // three times
+        for (int i = 0; i < 400; i++) begin
+          int bank = (slow + 1 + i % 7) % 8;
+          int pick = i < 32 ? i : 4 * ((i / 2) % 8) + 2 + i % 2;
+          send_beat(at_key(other[bank][(i / 7) % 48]), at_key(chain[pick]));
+        end
+      end
+      checkpoint("pressure: lane 1 pushed into the low entries");
+    end
+
     // Each bank in turn, with one voxel on each of its 128 homes, so that no update probes and a voxel
     // comes back only after 127 others of its bank, long after it has drained. A burst stretch gives
     // the bank one update a beat, two in one beat a quarter of the time, so drains of two a cycle to
@@ -1622,7 +1725,8 @@ module tb_enza_vox;
   // (DR-4), early packets offered at once with swaps under load and sweeps at frame starts, frames
   // of one beat, packets with noise above their fields, late packets, STATUS shadow flags; the
   // next packet offered while the last beats of the previous frame are in the lanes, with and
-  // without the lanes stalled by a full update file (DR-12)
+  // without the lanes stalled by a full update file (DR-12); a waiting frame-start beat released
+  // by the last word of its packet
   task automatic test_geometry();
     power_on();
     reg_write(ADDR_FRAMES, 3);
@@ -1707,6 +1811,106 @@ module tb_enza_vox;
       repeat (10) send_beat(box_random(), box_random());
     end
     checkpoint("geometry: a packet offered while the old set drains");
+
+    // A frame-start beat waits with no committed shadow, and the twelfth word then releases it as
+    // early as the block allows. The packet goes into the set that held the packet two frames back.
+    // Its start beat is chosen so that any one word of that old packet, used in place of the new
+    // one, moves each of its detections to another voxel. Rounds 0 to 7 offer the last word 0 to 3
+    // idle cycles after the eleventh, words 1 to 11 back to back or with random gaps. Rounds 8 to 11
+    // offer the start beat from two cycles before the last word to one cycle after it.
+    begin
+      bit homes [int];
+      int expected [int];
+      int emitted [int];
+      int case_window;
+
+      wait_sources_idle();
+      case_window = window_model;
+      for (int round = 0; round < 12; round++) begin
+        int gap = round % 4;
+        bit waiting = round < 8;
+        int committed = packets.size();
+        int first_frame = frame_seq;
+        int waited = 0;
+        packet_t old = packets[committed - 2];
+        packet_t packet;
+        logic [27:0] first;
+        logic [27:0] second;
+        logic [27:0] followers [6];
+
+        if (loading_words != 0) fail("testbench error: a packet is partly loaded");
+        if (!Grid::telling_start(old, homes, packet, first, second))
+          fail("testbench error: no start beat that every stale geometry word moves");
+        foreach (followers[i]) followers[i] = Grid::clear_detection(packet, old, 1'b0, homes);
+        expected[project(packet, first)] += 2;
+        expected[project(packet, second)] += 2;
+        foreach (followers[i])
+          if (followers[i][27]) expected[project(packet, followers[i])]++;
+          else fail("testbench error: no clear home for a detection of the tilted packet");
+
+        if (waiting) begin
+          send_start(first, second);
+          send_beat(second, first);
+          for (int i = 0; i < 6; i += 2) send_beat(followers[i], followers[i + 1]);
+          while (frame_seq == first_frame && waited < 1000) begin
+            @(negedge clk);
+            waited++;
+          end
+
+          geo_idle_pct = round >= 4 ? 40 : 0;
+          for (int i = 0; i < 11; i++) geo_queue.push_back(packet[i]);
+          if (gap == 0) begin
+            geo_queue.push_back(packet[11]);
+            while (loading_words < 10 && waited < 2000) begin
+              @(negedge clk);
+              waited++;
+            end
+            geo_idle_pct = 0;
+          end
+          else begin
+            wait_geo_drained(2000);
+            geo_idle_pct = 0;
+            clocks(gap - 1);
+            geo_queue.push_back(packet[11]);
+          end
+
+          while (packets.size() == committed && waited < 3000) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (packets.size() == committed) fail("the last geometry word was not taken");
+          else if (!det_valid || det_ready)
+            fail("testbench error: the frame-start beat was not held when its packet committed");
+        end
+        else begin
+          int lead = round - 10;
+          for (int i = 0; i < 11; i++) geo_queue.push_back(packet[i]);
+          wait_geo_drained(2000);
+          clocks(2);
+          if (lead >= 0) geo_queue.push_back(packet[11]);
+          clocks(lead > 0 ? lead : 0);
+          send_start(first, second);
+          send_beat(second, first);
+          for (int i = 0; i < 6; i += 2) send_beat(followers[i], followers[i + 1]);
+          clocks(lead < 0 ? -lead : 0);
+          if (lead < 0) geo_queue.push_back(packet[11]);
+        end
+        wait_det_drained(2000);
+        wait_geo_drained(2000);
+      end
+      checkpoint("geometry: a frame start released by the last word of its packet");
+
+      // The voxels of that window, exactly
+      foreach (voxels[i])
+        if (int'(voxels[i][63:34]) == case_window) emitted[int'(voxels[i][23:0])] = int'(voxels[i][33:24]);
+      foreach (expected[key])
+        if (!emitted.exists(key) || emitted[key] != expected[key])
+          fail($sformatf("released start: voxel %s has count %0d, expected %0d", voxel_name(key),
+                         emitted.exists(key) ? emitted[key] : 0, expected[key]));
+      foreach (emitted[key])
+        if (!expected.exists(key)) fail($sformatf("released start: voxel %s emitted but not projected", voxel_name(key)));
+      $display("geometry: %0d voxels of released frame starts as projected", expected.size());
+    end
   endtask
 
   // sweep: sweeps with random output stalls, a sweep that starts under full load (DR-10), layer
