@@ -58,10 +58,14 @@ grt-report:
 route:
 	$(ORFS) route
 
+# Timing by unit on extracted parasitics, and the picture of the routed block in runs/
 route-report:
 	CHECK_STAGE=route CHECK_ODB=$(RESULTS)/5_route.odb CHECK_SDC=flow/enza_vox.sdc \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
 		| tee $(REPORTS)/timing_by_unit_route.txt
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+		IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+		openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
 
 # Setup by sizing and hold on extracted parasitics, then routed again. The
 # result replaces the routed database that the finishing stages read.
@@ -99,3 +103,4 @@ ci-flow:
 # VERIFICATION AND PROJECT CHECKS
 include verify.mk
 include checks/checks.mk
+include views.mk

@@ -19,11 +19,13 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# Full sign-off: the flow to GDS, every check of the command, then the project's own checks
+# Full sign-off: the flow to GDS with its ECO, the hand-off views, every check
+# of the command, then the project's own checks on the routed database
 FINAL_ODB := build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
 
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks CHECK_ODB=$(CURDIR)/$(FINAL_ODB) CHECK_STAGE=route || status=1; \

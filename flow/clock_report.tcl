@@ -25,8 +25,17 @@ switch $stage {
         estimate_parasitics -global_routing
     }
     route {
+        # The timer takes extracted parasitics only from a SPEF, so they are
+        # written and read back, and the SDC is read again to count the port
+        # delays from the mean arrival over the extracted tree.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set spef [file join [pwd] build check_[pid].spef]
+        file mkdir [file dirname $spef]
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+        read_sdc $::env(CHECK_SDC)
     }
 }
 

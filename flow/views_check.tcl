@@ -1,0 +1,112 @@
+set views $::env(VIEWS_DIR)
+
+# VIEW FILES
+# Each view not empty, and with a line that belongs to this block
+set expected {
+    enza_vox.gds       {}
+    enza_vox.lef       {MACRO enza_vox}
+    enza_vox.v         {module enza_vox}
+    enza_vox.spef      {*D_NET}
+    enza_vox_func.sdc  {create_clock -name clk -period 8.5100}
+    enza_vox_shift.sdc {create_clock -name clk -period 40.0000}
+    enza_vox_slow.lib  {cell ("enza_vox")}
+    enza_vox_fast.lib  {cell ("enza_vox")}
+}
+dict for {name text} $expected {
+    set path $views/$name
+    if {![file exists $path] || [file size $path] == 0} {
+        error "$name is missing or empty"
+    }
+    if {$text ne ""} {
+        set channel [open $path]
+        set found [string first $text [read $channel]]
+        close $channel
+        if {$found < 0} {
+            error "$name has no '$text'"
+        }
+    }
+}
+
+# TIMING MODELS
+# The largest first entry of the tables of one timing type, over the pins that
+# match and are timed against clk. A delay table starts at its lightest load.
+proc largest {path pattern type tables} {
+    set channel [open $path]
+    set pin ""
+    set related ""
+    set current ""
+    set table ""
+    set worst ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set current ""
+        }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        regexp {timing_type : (\w+)} $line -> current
+        regexp {^\s*(\w+)\(\w+\) \{} $line -> table
+        if {[regexp {values\("([^"]+)"\)} $line -> numbers]
+            && [string match $pattern $pin] && $related eq "clk"
+            && $current eq $type && $table in $tables} {
+            set value [lindex [split $numbers ,] 0]
+            if {$worst eq "" || $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    close $channel
+    if {$worst eq ""} {
+        error "[file tail $path] has no $type arc from clk to $pattern"
+    }
+    return $worst
+}
+
+foreach corner {slow fast} {
+    set path $views/enza_vox_$corner.lib
+    read_liberty $path
+    set cell [get_lib_cells -quiet enza_vox_$corner/enza_vox]
+    if {$cell eq ""} {
+        error "enza_vox_$corner.lib has no cell enza_vox"
+    }
+    if {[get_lib_pins -quiet enza_vox_$corner/enza_vox/clk] eq ""} {
+        error "enza_vox_$corner.lib has no pin clk"
+    }
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        if {$from ne "NULL" && [$from name] eq "clk"} {
+            dict lappend arcs [$arc_set role] [[$arc_set to] name]
+        }
+    }
+    foreach role {setup hold {Reg Clk to Q}} {
+        if {![dict exists $arcs $role]} {
+            error "enza_vox_$corner.lib has no $role arc on clk"
+        }
+    }
+    # vox_valid and vox_data[63:0]
+    set voxel_arcs [llength [lsearch -all [dict get $arcs {Reg Clk to Q}] vox_*]]
+    if {$voxel_arcs != 65} {
+        error "enza_vox_$corner.lib has $voxel_arcs clock-to-output arcs on vox_*, not 65"
+    }
+    dict set figures $corner [list \
+        [largest $path vox_* rising_edge {cell_rise cell_fall}] \
+        [largest $path * setup_rising {rise_constraint fall_constraint}] \
+        [largest $path * hold_rising {rise_constraint fall_constraint}] \
+        [llength [dict get $arcs setup]]]
+}
+
+# Both corners in one session give the fast model the slow clock-to-output.
+set slow_output [lindex [dict get $figures slow] 0]
+set fast_output [lindex [dict get $figures fast] 0]
+if {$slow_output <= $fast_output} {
+    error "slow clock-to-output on vox_* $slow_output ns is not above fast $fast_output ns"
+}
+
+# SUMMARY
+dict for {name text} $expected {
+    puts [format "%-20s %12d bytes" $name [file size $views/$name]]
+}
+puts [format "%-6s %20s %12s %12s %16s" corner "vox_* clk-to-out ns" "setup ns" "hold ns" "setup arcs on clk"]
+dict for {corner values} $figures {
+    puts [format "%-6s %20.3f %12.3f %12.3f %16d" $corner {*}$values]
+}

@@ -1,0 +1,39 @@
+# HAND-OFF VIEWS
+# Run from the project root, included by the top Makefile or with -f.
+VIEWS_ODB        ?= $(CURDIR)/build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
+VIEWS_GDS        ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS_DIR        ?= $(CURDIR)/build/views
+VIEWS_THREADS    ?= 4
+VIEWS_PARASITICS ?= extract
+VIEWS_RUN := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_CHECK := VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit flow/views_check.tcl
+
+.PHONY: views views-check
+
+# GDS, LEF, netlist, SPEF and the SDC of each mode, then a Liberty model for
+# each corner, each from a session of its own. The models are written from the
+# functional SDC without set_driving_cell, because the driving cell's delay
+# would otherwise count into every input arc.
+views:
+	@test -s $(VIEWS_ODB) || { echo "views: no database $(VIEWS_ODB)"; exit 1; }
+	@test -s $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/enza_vox* $(VIEWS_DIR)/timing_model.sdc
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/enza_vox.gds
+	VIEWS_VIEW=design VIEWS_SDC=flow/enza_vox.sdc \
+		$(VIEWS_RUN) flow/write_views.tcl
+	VIEWS_VIEW=shift VIEWS_SDC=flow/enza_vox_shift.sdc \
+		$(VIEWS_RUN) flow/write_views.tcl
+	sed '/^[[:space:]]*set_driving_cell/d' flow/enza_vox.sdc > $(VIEWS_DIR)/timing_model.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/timing_model.sdc
+	for corner in slow fast; do \
+		VIEWS_VIEW=$$corner VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc \
+			$(VIEWS_RUN) flow/write_views.tcl || exit 1; \
+	done
+	$(VIEWS_CHECK)
+
+# Every view present and not empty, both models read back with the expected
+# cell, clock and arcs, and the slow model slower than the fast one
+views-check:
+	$(VIEWS_CHECK)
