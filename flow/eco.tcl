@@ -31,7 +31,56 @@ global_route -start_incremental
 # Buffer removal, pin swaps and cloning would rewire nets whose wires stay in
 # place, so they are left out, and so is mirroring, which would move every
 # flipped cell's nets.
-repair_design -verbose
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, and the
+# SRAM's input pins allow 0.476 ns at the typical corner, which this session
+# does not load. Repair keeps a margin of a fifth for both.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# SCAN PORT BUFFERS
+# Scan stitching joined some scan ports straight to flops, after the flow had
+# buffered the ports. insert_buffer stops on this hierarchical database, so each
+# such port gets its buffer through the database, placed at the port and
+# legalized with the rest.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match scan_in* $port] && ![string match scan_out* $port]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set cells {}
+    foreach iterm [$net getITerms] {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
+        continue
+    }
+    set name eco_port_[string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 "Buffer on port $port"
+}
+global_connect
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \

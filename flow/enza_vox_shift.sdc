@@ -52,18 +52,23 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 # shift, since scan_en holds every flop on its scan input. They keep the bound
 # of one period and, as in func, no hold check, because the tester does not
 # fix the phase of the two clocks.
+
+# Request into its clk-side synchronizer
 set request_sync [get_pins {u_cfg_bridge*u_request_sync*stage1*/D}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
 
+# Address, write enable and write data held for the request
 set held_request [get_pins {u_cfg_bridge*access_write*/CLK u_cfg_bridge*access_addr*/CLK u_cfg_bridge*access_wdata*/CLK}]
 set_max_delay 40.0 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
+# Acknowledge into its cfg_clk-side synchronizer
 set acknowledge_sync [get_pins {u_cfg_bridge*u_acknowledge_sync*stage1*/D}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
+# Read data held for the acknowledge
 set held_read_data [get_pins {u_cfg_bridge*rdata_hold*/CLK}]
 set_max_delay 40.0 -ignore_clock_latency -from $held_read_data -to [get_clocks cfg_clk]
 set_false_path -hold -from $held_read_data -to [get_clocks cfg_clk]
