@@ -38,6 +38,11 @@ P11   P10 on the RTL with the shortened paths      placement  -0.28     -0.93   
 C5    clock tree on P11                            clock tree -0.61     -4.87      +0.02    not run    n/a   1,227,509    c5_clock_tree.rst
 G3    C5 with Metal2 and Metal3 held back          global rt. -2.40     -197.4     -0.35    0          n/a   1,228,837    g3_layer_adjustment.rst
 R1    detailed route of G2, stopped after pass 1   det. route n/a       n/a        n/a      0          21488 not read     r1_detailed_route.rst
+R2    detailed route of G3                         det. route n/a       n/a        n/a      0          0     not read     r2_detailed_route.rst
+G4    C5 with sizing on global-route parasitics    global rt. -1.39     -31.4      +0.02    0          n/a   1,239,556    g4_sizing_repair.rst
+E1    ECO trial on R2                              ECO        -3.36     -795       +0.05    0          0     not read     e1_eco_trial.rst
+FP1   full pass from a clean clone, RTL af38dc9    sign-off   -2.37     -106.5     met      0          FP1DR not read     fp1_fp2_full_pass.rst
+FP2   FP1 with the revised ECO                     sign-off   -2.30     -99.0      met      0          FP2DR 1,261,892    fp1_fp2_full_pass.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -46,12 +51,17 @@ overflow column is empty, and placement reports a weighted routing congestion
 instead, in each record. At global routing WNS and TNS are read on
 global-route parasitics.
 
-Runs up to G2 and R1 are in the variant ``base``. P11, C5 and G3 are in
+Runs up to G2 and R1 are in the variant ``base``. P11, C5, G3 and R2 are in
 ``r2``, started from synthesis because the last RTL change arrived with file
-dates older than the netlist in ``base``. Detailed routing has not yet
-finished on any database, so no run has a DRC count or extracted timing. R1's
-count is the router's own after its second pass.
+dates older than the netlist in ``base``. G4 is a copy of ``r2`` up to the
+tree, and E1 ran in ``r2`` after R2. FP1 and FP2 are ``make signoff`` in clean
+clones, so their figures are sign-off's own: extracted parasitics, the slow
+corner at 1.12 times the extracted capacitance, and hold over slow, typical
+and fast in both modes. For FP1 and FP2 the DRC column is the kit's deck as
+``signoff`` runs it, and the area column is the placed standard-cell area
+without fill.
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``.
+with ``flow/layout_image.tcl``. ``routed.png`` is FP2's routed block, drawn
+by the same script with the routing layers.
