@@ -65,3 +65,8 @@ The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
 with ``flow/layout_image.tcl``. ``routed.png`` is FP2's routed block, drawn
 by the same script with the routing layers.
+
+``signoff.csv`` holds the main figures that sign-off's record check
+compares against. It is written by ``signoff run signoff/enza_vox.toml --only
+bench,size,placement,routing,power,ir,slack --record`` on FP2's database and
+is not edited by hand.
