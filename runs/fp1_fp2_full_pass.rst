@@ -69,6 +69,21 @@ Sign-off of FP1
            fail reasons: 6 of 28 exceptions have no reason ...
    PASS  lvs          10 of 10 items passed, 1220 s
 
+The kit's DRC deck ran in nine parts of one thread each and found nothing
+in any of them. It took 9,916 s, most of it in two parts of the maximal rule
+set (about 126 and 160 minutes), and sign-off notes that density was not
+checked. FP1's whole verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9916 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for enza_vox: run once with --record, and commit it
+   SIGNOFF FAIL enza_vox (not signed off): 24 passed; failed: slack, clocks, electrical, exceptions, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone outside the project's shared tree.
+``runs/signoff.csv`` was then written from FP2's database.
+
 Every other check that ran passed: design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
 antenna, power, ir, corners, parasitics, constrained and sdc. Hold met in
@@ -113,6 +128,7 @@ unbuffered ports                             9            0
 clock pins over 150 ps at typical            4            4
 exceptions without a reason                  6            0
 placed cells (``make utilization``)          not read     82,857
+DRC (the kit's deck)                         clean        not finished
 utilization (``make utilization``)           not read     59.3%
 requirement 9, lanes to entries (own)        not read     -0.035 ns
 update file span (own)                       not read     8.0%

@@ -41,8 +41,8 @@ R1    detailed route of G2, stopped after pass 1   det. route n/a       n/a     
 R2    detailed route of G3                         det. route n/a       n/a        n/a      0          0     not read     r2_detailed_route.rst
 G4    C5 with sizing on global-route parasitics    global rt. -1.39     -31.4      +0.02    0          n/a   1,239,556    g4_sizing_repair.rst
 E1    ECO trial on R2                              ECO        -3.36     -795       +0.05    0          0     not read     e1_eco_trial.rst
-FP1   full pass from a clean clone, RTL af38dc9    sign-off   -2.37     -106.5     met      0          FP1DR not read     fp1_fp2_full_pass.rst
-FP2   FP1 with the revised ECO                     sign-off   -2.30     -99.0      met      0          FP2DR 1,261,892    fp1_fp2_full_pass.rst
+FP1   full pass from a clean clone, RTL af38dc9    sign-off   -2.37     -106.5     met      0          0     1,261,500    fp1_fp2_full_pass.rst
+FP2   FP1 with the revised ECO                     sign-off   -2.30     -99.0      met      0          open  1,261,892    fp1_fp2_full_pass.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -58,7 +58,7 @@ tree, and E1 ran in ``r2`` after R2. FP1 and FP2 are ``make signoff`` in clean
 clones, so their figures are sign-off's own: extracted parasitics, the slow
 corner at 1.12 times the extracted capacitance, and hold over slow, typical
 and fast in both modes. For FP1 and FP2 the DRC column is the kit's deck as
-``signoff`` runs it, and the area column is the placed standard-cell area
+``signoff`` runs it (FP2's had not finished when the table was written), and the area column is the placed standard-cell area
 without fill.
 
 The picture of the latest placement is ``placement.png`` (macros, and the

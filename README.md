@@ -9,41 +9,56 @@ clears the table and emits every voxel whose count reaches the threshold of
 its height layer. The block is one flat IHP SG13G2 hard macro, closed at
 117.5 MHz at the slow corner.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/routed.png)
 
-The picture is placement P11 (`runs/`), the committed RTL: the eight SRAMs in two columns of
-facing pairs, the update file's fence beside the lanes in the west region, and
-the cells coloured by density.
+The picture is the routed block of run FP2 (`runs/`): the eight SRAMs in
+two columns of facing pairs on the east side, the logic in the west region
+and the central band, Metal2 to Metal5 and the TopMetal1 straps of the grid.
 
 ## Status
 
-The design is **not signed off**. It is placed within the trial's timing
-bound, its clock tree is built and it routes globally with no overflow, but setup
-misses on the lanes' ray product after the tree, detailed routing, the layout checks, the hand-off views and the full `signoff`
-run are still open, and RTL freeze has not been declared. Every known miss is
-listed in `signoff/pending` with its figure and cause. The runs P1 to P11, C1
-to C5 and G1 to G3 were made while the RTL was still changing, and each record
-in `runs/` names its netlist.
+The design is **not signed off**. One `make signoff` from a clean clone
+(FP1) built the GDS, the hand-off views and a full `signoff` verdict, and
+FP2 repeated it with a revised ECO stage. FP1's verdict is SIGNOFF FAIL
+with 24 checks passed, DRC and LVS among them, and slack, clocks,
+electrical, exceptions and record failed. FP2 closed the exceptions and
+the port buffers, and its figures are now recorded in `runs/signoff.csv`
+for the record check. What is left: setup at the slow corner misses by
+2.30 ns on the update file's paths (FP2), 25 data pins and 4 clock pins
+miss their slew limits and one net its load limit.
+Every failing item now stands in `signoff/pending` with its figure and
+cause, so the same figures give SIGNOFF OPEN (checked for the timing rows
+on FP2's database). The cause of the setup miss, and the next work, is in
+the run records E1 and FP2: long nets extract at about 1.5 times the
+capacitance that every repair before routing assumed.
+
+RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test, recorded in
+`doc/design_review.rst` and in the run records.
+
+The block is flat, so the timing that `signoff` reports is the flat timing
+of the whole macro: there is no lower level whose views it would combine.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
-| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | -0.28 ns placed (trial bound -0.43 ns), -0.61 ns after the clock tree, -2.40 ns on global-route parasitics, all on the lanes' ray product and, at global route, the update file | P11, C5, G3 (committed RTL) |
-| hold, 50 ps uncertainty, slow and fast corners | worst hold slack >= 0 | +0.02 ns at both corners after the clock tree, with 778 delay cells mostly at the SRAM inputs | C5 |
-| configuration clock 50 MHz, asynchronous | crossings bounded | request, acknowledge and held data bounded to 8.51 ns, hold cut, each with its reason | `signoff --early`, P6 |
-| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | against the mean clock arrival | in both modes' SDC; port registers within 0.16 ns of the mean (limit 0.5 ns) | `signoff --early`; C5 |
-| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (seven of 1,136 or 1,137 flops on clk, one of 63 on cfg_clk) shift correctly; 76 clock gates | `make scan-shift` on P10 |
-| outline about 1.4:1 at 54% starting utilization | 1.4, 54% | 1.40, 54.0% at the floorplan; 56.0% placed | P6, P10 |
-| edges: det west, vox east, geo, cfg, clocks south, scan north | sides | all ports on their sides, clk in the middle of the south edge | `check_floorplan.py`, P6 |
-| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, grid on Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs, nothing on TopMetal2 | `check_floorplan.py`, P6 |
-| static IR drop within 3% per rail | 3% | not measured yet | |
-| routing | no overflow, no DRC | global routing with no overflow; the first detailed route left 21,488 violations on Metal2 after two passes and was stopped | G2, G3, R1 |
-| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | bench `workload`, commit 376a1bc |
+| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | -2.30 ns, 257 endpoints, on the update file's merge and drain paths; the lanes meet it since DR-20 | FP2, `signoff` slack |
+| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | met at slow, typical and fast in func and shift | FP2, `signoff` slack |
+| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; reset synchronisers | FP2, `signoff` crossings |
+| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival; output budgets met at every corner, and the worst failing setup paths are internal | FP2, `signoff` sdc and slack |
+| port registers near the mean clock arrival | within 0.5 ns | -0.22 to +0.16 ns at slow, -0.09 to +0.08 ns at fast; mean insertion 2.82 ns and 1.32 ns | FP2, `make clock-skew` |
+| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains shift correctly; 76 clock gates | FP2, `make scan-shift` |
+| outline about 1.4:1 | 1.4 | 2,434.6 x 1,746.4 um die, 1.39 | FP1 |
+| utilization, cells and macros over the core | | 59.3% of a 2,414.4 x 1,723.7 um core (cells 30.3%, SRAMs 29.0%) | FP2, `make utilization` |
+| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, grid on Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP2, `signoff` routing |
+| static IR drop within 3% per rail | 3% | 0.14% on VDD and 0.11% on VSS, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis (`6_report`) read 6.3% worst on VDD with its default sources, which has not been explained | FP2, `signoff` ir |
+| routing, DRC, LVS, antennas | clean | routing, antennas and LVS clean in FP1 and FP2; the kit's DRC deck clean on FP1's GDS (all nine parts, 2 h 45 min; sign-off notes that density was not checked); FP2's deck had not finished when this was written | FP1, FP2, `signoff` routing, antenna, lvs, drc |
+| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | `signoff` bench, FP2 |
 | update file entries | 16 to 32 | 16 | |
-| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 | +0.097 ns and +1.55 ns placed | `make requirement9` on P10 |
-| update file's flops in one region | at most 15% of the core | 8.4% as placed | `make requirement9` on P10 |
-| cells | about 33,000 placed, ceiling 66,000 | 56,673 logic cells, 77,346 placed instances with buffers, ties and scan | `make utilization` on P10 |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest not run | commit 376a1bc |
-| hand-off views (GDS, LEF, Liberty, netlist) | one clean run | not produced | |
+| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | -0.035 ns from the lanes' key registers into the entries (a miss); bank forwards +0.095 ns and more | FP2, `make requirement9` |
+| update file's flops in one region | at most 15% of the core | 8.0% | FP2, `make requirement9` |
+| cells | about 33,000 placed, ceiling 66,000 | 82,857 placed (57,548 logic, 12,130 buffers, 2,818 clock tree, 8,198 scan flops, 2,163 ties), over the ceiling | FP2, `make utilization` |
+| coverage | 90% of lines and branches | 100% of lines (672), 98.8% of branches (252 of 255) | `signoff` coverage, in CI at commit 53166e6 |
+| sign-off | SIGNOFF PASS | FAIL (FP1: 24 passed; slack, clocks, electrical, exceptions, record failed), see `signoff/pending` | FP1, FP2 |
 
 ## Verification
 
@@ -51,25 +66,50 @@ in `runs/` names its netlist.
   specification and reading only the ports: the flight-line workload, merges,
   probing, the grid, back-pressure, geometry swaps, sweeps, windows, each reset
   alone, the registers, and the model-checking scenarios. They pass on the RTL
-  through `signoff` in about 15 s of runs. The bench's SRAM model returns
-  random data for a read that meets a write of the same word.
-- Coverage reaches 100% of lines and 98.8% of branches, and 28 of 30 drawn
-  mutants and 20 of 20 control mutants are caught (commit 21ab52e). The two
-  survivors are lost resets that no port can show: the first stage of the
-  configuration reset synchronizer, whose loss only moves the release by one
-  `cfg_clk` edge, and the update file's drain-select register, which every
-  reset of at least two clock edges reloads with zero.
+  and on the synthesised and final netlists (`signoff` gatesim, from three
+  random starts and from all ones). The bench's SRAM model returns random
+  data for a read that meets a write of the same word.
+- Coverage reaches 100% of lines and 98.8% of branches (CI at commit
+  53166e6). Of the drawn mutants, 27 of 30 and 20 of 20 in control logic
+  are caught, which the check allows. The three survivors are:
+  - the first stage of the configuration reset synchroniser never reset,
+    whose loss only moves the release by one `cfg_clk` edge;
+  - the update file's drain-select register never reset, which every reset
+    of at least two clock edges reloads with zero;
+  - the copy of DR-20 not following the write of row step y, the packet's
+    eleventh word (`vox_geometry.sv` line 125). The copy is reloaded from
+    its set on every edge, and a beat can use a set that is being written
+    only after the twelfth word, so a missed write to an earlier word is
+    overwritten before a lane reads it. The argument is not a proof, and no
+    port can show the fault; the bench's geometry run catches the same fault
+    on the twelfth word.
+- Equivalence of the final netlist with the synthesised one, and with the RTL,
+  passes (`signoff` equiv and rtl; ten compare points of the sweep's drop
+  sum rest on 20,000 random cycles).
 - The bank pipeline and the update file's merge against drain are
   model-checked in Murphi (`make model`, and the model-checking note in `doc/`).
 - The reference model (`model/`) reproduces the expected voxels of the
   workload, and its 23 unit tests use hand-worked values.
-- Own checks (`checks/`): a four-state Icarus run with no unknown control
-  output after either reset, a scan shift through all eight chains of the
-  placed netlist, the requirement-9 report and utilization.
+- Own checks (`checks/`, `make checks` on the routed database): a four-state
+  Icarus run with no unknown control output after either reset, a scan shift
+  through all eight chains, the requirement-9 report, utilization, and port
+  register skew and insertion delay at each corner.
 
-Not run yet: gate-level simulation, equivalence, the crossings and structure
-checks of the final netlist, timing with extracted parasitics, power, IR drop,
-DRC and LVS. They need the routed database.
+## Sign-off
+
+`make signoff` runs, from a clean checkout: the flow to detailed routing,
+the ECO stage (`make eco`: setup by sizing, slew and load repair, scan port
+buffers and hold on extracted parasitics, then routing of the touched nets),
+fill and GDS, the hand-off views (`make views`), the whole `signoff` run
+(every check, both modes, every corner) and the project's own checks. It
+took about five hours on eight threads in FP1, nearly three of them in
+the DRC deck. The views are written to
+`build/views/` and are not committed: GDS, LEF, the scan-inserted netlist,
+SPEF, the SDC of each mode, and Liberty models for the slow and the fast
+corner, each written in a session of its own with one corner loaded, from
+the functional SDC without `set_driving_cell`.
+
+No item of `signoff/pending` is a fault of the `signoff` command itself.
 
 ## Layout of the repository
 
@@ -79,10 +119,11 @@ DRC and LVS. They need the routed database.
 | `tb/` | self-checking top-level testbench and the SRAM's model for it |
 | `model/` | Python reference model, workload generator, throughput estimate, Murphi models |
 | `tests/cases/` | the flight-line workload, generated by `model/workload.py` |
-| `flow/` | constraints by mode, ORFS configuration, floorplan generator and Tcl hooks, flow checks |
+| `flow/` | constraints by mode, ORFS configuration, floorplan generator and Tcl hooks, ECO, views, flow checks |
+| `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review, model checking |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
@@ -90,17 +131,20 @@ The project needs the installed `signoff` command, which is its sign-off:
 it judges the RTL, the bench, the netlists and the layout against
 `signoff/enza_vox.limits.toml`. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Yosys with its slang
-front end, Verilator, OpenROAD, KLayout and Python 3. `make model` needs
-Debian's `rumur`.
+front end, Verilator, Icarus Verilog, OpenROAD, OpenSTA, KLayout and
+Python 3. `make model` needs Debian's `rumur`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, and the flow through global placement with its checks and sign-off's early run |
+| `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, the four-state run, and the flow through global placement with its checks and sign-off's early run |
 | `make model` | runs the Murphi models (outside CI, about four and a half minutes) |
 | `make bench` | the testbench through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow's stages, in `build/orfs` |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks (not yet run to completion) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make final` includes the ECO |
+| `make place-report`, `make cts-report`, `make grt-report`, `make route-report` | timing by unit at each stage, the pictures in `runs/` |
+| `make views` | the hand-off views from the routed database, with their check |
+| `make checks CHECK_ODB=... CHECK_STAGE=route` | the project's own checks on a database |
+| `make signoff` | the flow to GDS, the views, the whole `signoff` run and the project's own checks |
 
 `build/` is where every tool writes. It may be a link to a larger disk.
