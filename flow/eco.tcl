@@ -25,16 +25,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# REPAIR ON EXTRACTED PARASITICS
-# Long nets read up to 1.8 times the capacitance here that global routing
-# estimated (run E1), so slew, load and setup are repaired again before hold.
-# Buffer removal, pin swaps and cloning would rewire nets whose wires stay in
-# place, so they are left out, and so is mirroring, which would move every
-# flipped cell's nets.
-# The SRAM's input pins allow 0.476 ns at the typical corner, which this
-# session does not load, so repair keeps a margin of a fifth.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-
 # SCAN PORT BUFFERS
 # Scan stitching joined some scan ports straight to flops, after the flow had
 # buffered the ports. insert_buffer stops on this hierarchical database, so each
@@ -87,7 +77,7 @@ global_connect
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -verbose
 
-# SETUP BY BUFFERING
+# REPAIR BY BUFFERING
 # With placement as the source, every net that repair changes from here on is
 # estimated from its Steiner tree and the layer RC, and the others keep their
 # extracted values. The estimates read low against extraction, so sizing is
@@ -95,9 +85,20 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -ski
 # repair_timing would take the router's guides instead, which this session
 # does not have (RSZ-0074).
 if {[design_is_routed]} {
-    utl::warn FLW 945 "No net changed before setup repair, so it is not buffered"
+    utl::warn FLW 945 "No net changed before repair, so slew, load and setup are not buffered"
 } else {
     est::set_parasitics_src placement
+
+    # SLEW AND LOAD
+    # Long nets read up to 1.8 times the capacitance here that global routing
+    # estimated (run E1), so slew and load are repaired again on extracted
+    # values. Without a parasitics source the new nets of this repair had no
+    # wire at all, and R7's ECO drove a net across the banks (1,152 um of
+    # half perimeter, 409 fF routed) from a buf_1.
+    # The SRAM's input pins allow 0.476 ns at the typical corner, which this
+    # session does not load, so repair keeps a margin of a fifth.
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning -verbose
 }
