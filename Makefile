@@ -54,6 +54,9 @@ grt-report:
 	CHECK_STAGE=grt CHECK_ODB=$(RESULTS)/5_1_grt.odb CHECK_SDC=flow/enza_vox.sdc \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/timing_by_unit.tcl \
 		| tee $(REPORTS)/timing_by_unit_grt.txt
+	CHECK_ODB=$(RESULTS)/5_1_grt.odb CHECK_GUIDE=$(RESULTS)/route.guide \
+		openroad -no_init -no_splash -exit -python flow/guide_detours.py \
+		| tee $(REPORTS)/guide_detours.txt
 
 route:
 	$(ORFS) route

@@ -170,5 +170,37 @@ the nets it buffered:
    [INFO FLW-0942] Nets routed again after the ECO: 2234
 
 These are the ECO's own estimates. E2 found the re-extracted result of a
-buffering ECO much worse than its session read, and R7's was not
-re-extracted. R7 was not finished, and sign-off did not run on it.
+buffering ECO much worse than its session read. The ECO was later run again
+from the same routed database, on six threads, with the same figures in its
+session (-0.516 ns, TNS -4.388 ns, 2,234 nets routed again). R7 was then
+finished and sign-off ran the subset named above on it:
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/slow_1p08V_125C: -1.3438 ns, u_update_file/entry_bank[6]
+                 to u_update_file/fire_bank[9]; 212 of 16846 endpoints miss, by 121 ns in all
+   OPEN  electrical  slew 12 pins at slow, worst u_update_file/place17674/A 2.811 ns;
+                 capacitance 5 pins at slow, worst fanout30838/X 408.9 fF (3 at typical, 1 at fast)
+   OPEN  clocks  slew at typical 308.05 ps, gen_bank[6].u_bank/clear_word[8]/CLK; 8 of 8198 pins
+   PASS  placement, macros, grid, antenna, parasitics, corners, exceptions, constrained, routing
+
+Extracted, the ECO's buffering left setup at -1.34 ns with TNS -121 ns, far
+from its own -0.52 ns. Two causes were found on the finished database.
+
+- The update file's nets take long detours. The xnor2_1 ahead of
+  ``place17674`` is 234 um from it, but its net is routed over 1,145 um, out
+  to the core's west edge on Metal5 and back. Its global-route guide already
+  takes that way, because the fence had no free Metal4 or Metal2 track on the
+  direct one. This is the cause of the update file's setup and slew misses,
+  and G10 (``g10_fence_routing.rst``) treats it.
+- The ECO's ``repair_design`` ran before any parasitics source was set, so
+  the nets it made were estimated with no wire (EST-0027). ``fanout30838``,
+  a buf_1 that it added on a signal into all eight banks, drives 1,152 um of
+  half perimeter and reads 408.9 fF routed. The ECO now repairs slew and
+  load after the source is set to placement.
+
+The clock miss moved from the geometry words (R6) to a bank register that the
+tree builder hung on an upper-level net: ``clear_word[8]`` of bank 6 shares
+``clknet_7_21_0_clk_regs`` with four leaf buffers 350 um from its driver.
+Across the block 2,594 register clock pins sit on such nets, most of them
+close to the driver. No fix has been run for this yet.

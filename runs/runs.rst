@@ -55,6 +55,8 @@ G8    global route of C8                           global rt. -1.47     -14.05  
 G9    G8 with buffering in the setup repair        global rt. -1.04     -69.62     +0.01    0          n/a   1,277,648    w1_wire_model.rst
 R6    route of G6 with the two-step ECO            sign-off   -1.40     -47.1      +0.02    0          n/a   1,292,300    r6_r7_route.rst
 R7    route of G8, before its ECO                  det. route -1.81     -31.5      +0.01    0          0     not read     r6_r7_route.rst
+R7    R7 with its ECO, finished                    sign-off   -1.34     -121       +0.02    0          n/a   1,278,123    r6_r7_route.rst
+G10   C8 with more tracks in the fence             global rt. +0.09     0          +0.05    0          n/a   1,271,423    g10_fence_routing.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
