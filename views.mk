@@ -9,7 +9,7 @@ VIEWS_RUN := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VI
 	openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_CHECK := VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit flow/views_check.tcl
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 
 # GDS, LEF, netlist, SPEF and the SDC of each mode, then a Liberty model for
 # each corner, each from a session of its own. The models are written from the
@@ -37,3 +37,19 @@ views:
 # cell, clock and arcs, and the slow model slower than the fast one
 views-check:
 	$(VIEWS_CHECK)
+
+# Each model's port slack against flat timing of the database at the same
+# corner, the model in a wrapper and the block with the flow's extraction at
+# sign-off's factor. Both corners run, and the target fails after them if
+# either found the model optimistic or could not compare a port.
+VIEWS_CORNERS ?= slow fast
+views-compare:
+	@test -s $(VIEWS_ODB) || { echo "views-compare: no database $(VIEWS_ODB)"; exit 1; }
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_SIDE=model VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+			sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_compare.tcl \
+		&& VIEWS_SIDE=flat VIEWS_CORNER=$$corner $(VIEWS_RUN) flow/views_compare.tcl \
+		|| status=1; \
+	done; \
+	exit $$status

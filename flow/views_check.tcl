@@ -7,6 +7,8 @@ set expected {
     enza_vox.lef       {MACRO enza_vox}
     enza_vox.v         {module enza_vox}
     enza_vox.spef      {*D_NET}
+    enza_vox_slow.spef {*D_NET}
+    enza_vox_fast.spef {*D_NET}
     enza_vox_func.sdc  {create_clock -name clk -period 8.5100}
     enza_vox_shift.sdc {create_clock -name clk -period 40.0000}
     enza_vox_slow.lib  {cell ("enza_vox")}

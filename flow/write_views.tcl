@@ -28,9 +28,13 @@ read_db $::env(VIEWS_ODB)
 
 # PARASITICS
 # extract_parasitics leaves the timer unannotated until its SPEF is read back.
-# The design view extracts once and every later session reads that SPEF, so
-# the models and SDCs are timed on the SPEF handed over. The annotation comes
-# before read_sdc, where the port delays take the mean clock arrival.
+# The design view extracts once and every later session reads a SPEF it
+# wrote, so the models and SDCs are timed on the SPEFs handed over. The
+# annotation comes before read_sdc, where the port delays take the mean clock
+# arrival. The extraction rules are nominal, and sign-off takes the slow
+# corner at 1.12 times their capacitance and the fast one at 0.88, so each
+# model is timed on a SPEF of its own at that factor. On the nominal SPEF the
+# slow model read the outputs' setup up to 0.18 ns better than flat timing.
 # VIEWS_PARASITICS=estimate is for trials on a global-routed database only,
 # and writes no SPEF.
 source $platform/setRC.tcl
@@ -40,7 +44,13 @@ if {[info exists ::env(VIEWS_PARASITICS)] && $::env(VIEWS_PARASITICS) eq "estima
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/enza_vox.spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $views/enza_vox_slow.spef
+    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+    write_spef $views/enza_vox_fast.spef
     read_spef $views/enza_vox.spef
+} elseif {$view in {slow fast}} {
+    read_spef $views/enza_vox_$view.spef
 } else {
     read_spef $views/enza_vox.spef
 }
