@@ -70,6 +70,38 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# CLOCK PIN BUFFERS
+# The tree builder hangs a few registers on upper-level nets of the tree, and
+# where such a net's route goes round an SRAM, the register's clock edge
+# arrives slow (R7: 308 ps at the typical corner on bank 6's clear_word[8],
+# 350 um and a macro away from its driver, against sign-off's 150 ps). Each
+# register clock pin over 150 ps here, at the slow corner, gets a buffer of
+# its own beside it, ahead of setup and hold repair. The SRAMs' clock pins
+# are left alone, since a later SRAM clock costs its read path.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_fixes 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.150 || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set tree_net [$iterm getNet]
+    set name eco_clock_[incr clock_fixes]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm X] connect $leaf_net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 947 "Clock buffer $name on [get_full_name $pin], [format %.3f $slew] ns at the slow corner"
+}
+global_connect
+
 # SETUP BY SIZING
 # Without a parasitics source the resizer keeps the extracted values of every
 # net it resizes, but it cannot model a new wire, so buffering fails here with
