@@ -21,13 +21,15 @@ function:
 
 # Full sign-off: the flow to GDS with its ECO, the hand-off views, every check
 # of the command, then the project's own checks on the routed database
+# SIGNOFF_FLAGS=--release adds the release bars, under which no item may be open.
 FINAL_ODB := build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final
 	$(MAKE) views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_ODB=$(CURDIR)/$(FINAL_ODB) CHECK_STAGE=route || status=1; \
 	exit $$status
 
