@@ -10,9 +10,13 @@ interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
 The block is not signed off yet. Every figure in this note names the run that
-gave it. Most come from FP2, the second full pass (run records, FP1 and
-FP2), and the tables will be brought up to date from the pass
-that closes the open items.
+gave it. The views, the outline, pins and supplies, the Liberty arcs and their
+accuracy, the clock arrivals, the clock gates and the scan chain lengths come
+from FP3, the closing full pass, read from its views and its final database.
+The figures that come from sign-off (power, IR drop, slack, shift slack, DRC,
+electrical and clock checks, and the open items) are still those of FP2, the
+second full pass (run records, FP1 and FP2), because FP3's sign-off run has
+not finished. They will be replaced from it.
 
 Views
 -----
@@ -20,7 +24,7 @@ Views
 ``make views`` writes the hand-off views from the final routed database. They
 are build products and are not kept in the repository, so the chip takes them
 from a build of the commit it integrates. The figures in this note were read
-from FP2's views.
+from FP3's views.
 
 ======================== ==================================================================
 view                     content
@@ -29,6 +33,8 @@ view                     content
 ``enza_vox.lef``         outline, pins and obstructions (Metal1 to TopMetal1 over the whole die)
 ``enza_vox.v``           scan-inserted netlist, without filler and tap cells
 ``enza_vox.spef``        parasitics from the kit's nominal extraction rules
+``enza_vox_slow.spef``   the same at 1.12 times the capacitance, sign-off's slow-corner factor
+``enza_vox_fast.spef``   the same at 0.88 times the capacitance, sign-off's fast-corner factor
 ``enza_vox_func.sdc``    functional constraints as the block was timed
 ``enza_vox_shift.sdc``   scan shift constraints as the block was timed
 ``enza_vox_slow.lib``    timing model at the slow corner (1.08 V, 125 C), mode func
@@ -37,20 +43,23 @@ view                     content
 
 Each Liberty model was written in a session with only its own corner loaded,
 from the functional SDC without ``set_driving_cell``, so that the fast model
-does not take the slow clock-to-output. There is no typical model and no model
-of the shift mode.
+does not take the slow clock-to-output. Each was timed on the SPEF of its own
+corner (``enza_vox_slow.spef`` and ``enza_vox_fast.spef``). There is no
+typical model and no model of the shift mode.
 
 Outline
 -------
 
 The outline was fixed at the RTL freeze and sign-off holds the die area to it.
+The values below are read from FP3's LEF and database.
 
 ========================== =====================================================
 item                       value
 ========================== =====================================================
 die                        2,434.56 x 1,746.36 um (4.25 mm2), origin lower left
 core                       2,414.40 x 1,723.68 um, from (10.08, 11.34)
-grid                       5,072 sites of 0.48 um across, 462 rows of 3.78 um up
+grid                       sites of 0.48 um and rows of 3.78 um, 5,072 sites by
+                           462 rows over the die, 456 rows of 5,030 sites in the core
 LEF class                  ``BLOCK``
 supply                     VDD and VSS only, 1.2 V nominal
 ========================== =====================================================
@@ -66,7 +75,7 @@ Signal pins are 0.20 x 0.72 um shapes at the die edge, on Metal3 on the west
 and east edges and on Metal2 on the south and north edges. Within a group the
 pins follow the order given, bit 0 first, from south to north on the vertical
 edges and from west to east on the horizontal ones. Positions are pin centres
-along the edge, read from FP2's LEF.
+along the edge, read from FP3's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +104,13 @@ along the edge, read from FP2's LEF.
        ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
      - south
      - Metal2
-     - x 179.04 to 507.36
+     - x 179.52 to 507.84
      - 4.32
      - 77
    * - ``geo_valid``, ``geo_ready``, ``geo_data[0]`` to ``[31]``
      - south
      - Metal2
-     - x 511.68 to 654.24
+     - x 512.16 to 654.72
      - 4.32
      - 34
    * - ``rst_n``
@@ -120,25 +129,25 @@ along the edge, read from FP2's LEF.
        ``scan_out[0]`` to ``[7]``
      - north
      - Metal2
-     - x 253.44 to 579.84
+     - x 253.92 to 580.32
      - 19.20
      - 18
 
 The register and geometry groups continue one another at the same pitch. Pin
 sites come from the floorplan generator, which derives them from the fixed
-outline and the SRAM size. The generator as it now stands puts the south
-register and geometry groups and the north scan group one site (0.48 um)
-further east than FP2's LEF has them, so the chip must take the sites from
-the LEF of the pass it integrates.
+outline and the SRAM size. In FP3's LEF the south register and geometry groups
+and the north scan group lie one site (0.48 um) further east than in FP2's,
+while the west and east groups, ``rst_n`` and ``clk`` have not moved. The chip
+must therefore take the sites from the LEF of the pass it integrates.
 
-FP2's LEF declares ``clk`` and ``cfg_clk`` as signal pins. The views
-script now marks both as clock pins (``USE CLOCK``) and the views check
-holds it; no full pass has written views with it yet. They are clocks in the Liberty models, which is what the chip's timing
-reads.
+FP3's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
+every other signal pin as ``USE SIGNAL``. FP2's LEF had declared both clocks
+as signal pins. Both are clocks in the Liberty models as well, which is what
+the chip's timing reads.
 
 Since FP2 the SRAMs of banks 2 and 3 are R0 and those of banks 4 and 5 are
-MX, so that their pins face the central band (run records W1 and R6). The
-outline, the pin edges and the supply straps are unchanged.
+MX, so that their pins face the central band (run records W1 and R6), and
+FP3's database has them so. The outline and the pin edges are unchanged.
 
 Supplies
 --------
@@ -147,7 +156,7 @@ The block's grid has Metal1 rails under the rows, Metal5 straps across the
 SRAMs' Metal4 supply bars, and TopMetal1 straps up the whole core. The
 TopMetal1 straps are the supply pins. The SRAMs' periphery and array supplies
 (``VDD!``, ``VDDARRAY!``) both join VDD inside the block, so the chip sees one
-rail pair.
+rail pair. The straps below are read from FP3's LEF.
 
 ========== ========== ============ ============ ====================== =======
 rail       layer      width (um)   pitch (um)   first and last centre  count
@@ -156,10 +165,13 @@ VSS        TopMetal1  2.2          75.6         x 23.68 and 2,367.28   32
 VDD        TopMetal1  2.2          75.6         x 27.88 and 2,371.48   32
 ========== ========== ============ ============ ====================== =======
 
-Every strap runs from y 11.12 to 1,735.24 um. Each VDD strap sits 4.2 um east
-of its VSS strap (2.0 um spacing). TopMetal2 is free over the whole block and
-is left to the chip. TopMetal1 is covered by the LEF's obstruction, so the
-chip cannot route on it over the block.
+Every VDD strap and 19 of the VSS straps run from y 11.12 to 1,735.24 um. The
+other 13 VSS straps (the eleven westmost, up to x 779.68, and those at
+x 1,611.28 and 1,686.88) reach 0.41 um further at each end, from y 10.71 to
+1,735.65 um. Each VDD strap sits 4.2 um east of its VSS strap (2.0 um
+spacing). TopMetal2 is free over the whole block and is left to the chip.
+TopMetal1 is covered by the LEF's obstruction, so the chip cannot route on it
+over the block.
 
 The chip must feed the rails with a TopMetal2 grid whose straps cross every
 TopMetal1 strap at intervals along its whole length, with TopVia2 cuts at each
@@ -226,34 +238,37 @@ is what the Liberty models give as the clock-tree path of each clock pin.
      - fast
      - run
    * - clk, mean arrival at its 8,135 registers
-     - 2.82
-     - 1.32
-     - FP2, ``make clock-skew``
+     - 2.88
+     - 1.29
+     - FP3, ``make clock-skew``
    * - clk, earliest to latest register
-     - 2.37 to 3.09
-     - 1.09 to 1.49
-     - FP2, ``make clock-skew``
-   * - clk, port registers from the mean
-     - -0.22 to +0.16
-     - -0.09 to +0.08
-     - FP2, ``make clock-skew``
+     - 2.48 to 3.17
+     - 1.14 to 1.46
+     - FP3, ``make clock-skew``
+   * - clk, its 166 port registers from the mean
+     - -0.13 to +0.21
+     - -0.06 to +0.13
+     - FP3, ``make clock-skew``
    * - clk, SRAM clock pins
-     - 2.76 to 3.05
-     - 1.28 to 1.42
-     - FP2, ``make clock-skew``
+     - 2.65 to 3.30
+     - 1.22 to 1.48
+     - FP3, ``make clock-skew``
    * - clk, Liberty clock-tree path (min to max)
-     - 2.06 to 2.92
-     - 0.99 to 1.45
-     - FP2 views
+     - 2.14 to 3.07
+     - 1.05 to 1.44
+     - FP3 views
    * - cfg_clk, Liberty clock-tree path (min to max)
      - 0.36 to 0.39
-     - 0.17 to 0.19
-     - FP2 views
+     - 0.16 to 0.18
+     - FP3 views
 
-The insertion delay grew from 2.61 ns after the clock tree (C5) to 2.82 ns on
-the routed block (FP2) at the slow corner, so a chip that balances against an
-early abstract must expect it to move. No figure was taken at the typical
-corner. Clock gates (76 of them, test enable from ``scan_en``) stop parts of
+The arrivals are taken on the flow's extraction of the routed block at
+sign-off's capacitance factor for each corner. The latest SRAM clock pins are
+bank 4's, 0.42 ns after the mean at the slow corner. The insertion delay grew
+from 2.61 ns after the clock tree (C5) to 2.82 ns on FP2's routed block and
+2.88 ns on FP3's at the slow corner, so a chip that balances against an early
+abstract must expect it to move. No figure was taken at the typical corner.
+Clock gates (78 of them in FP3, test enable from ``scan_en``) stop parts of
 the core tree when idle, and the SRAM clocks are never gated.
 
 Resets
@@ -342,7 +357,7 @@ closed with an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
      - 10.0
 
 The Liberty models give the same ports as arcs from the clock pin. The table
-holds the worst value of each group, read from every arc of FP2's
+holds the worst value of each group, read from every arc of FP3's
 ``enza_vox_slow.lib`` and ``enza_vox_fast.lib``. Clock-to-output is taken at
 15 fF. A negative setup means the data may arrive after the clock edge at the
 pin, because the block's registers are clocked later than the pin.
@@ -357,63 +372,164 @@ pin, because the block's registers are clocked later than the pin.
      - fast
    * - ``det_valid``, ``det_data``
      - setup, hold
-     - -0.854, 1.633
-     - -0.545, 0.869
+     - -1.347, 1.759
+     - -0.733, 0.867
    * - ``det_ready``
      - clock to output
-     - 3.398 to 3.439
-     - 1.601 to 1.618
+     - 3.808 to 3.899
+     - 1.672 to 1.701
    * - ``geo_valid``, ``geo_data``
      - setup, hold
-     - -0.945, 1.177
-     - -0.587, 0.658
+     - -1.114, 1.770
+     - -0.659, 0.936
    * - ``geo_ready``
      - clock to output
-     - 3.621 to 3.698
-     - 1.679 to 1.711
+     - 4.492 to 4.694
+     - 1.905 to 1.974
    * - ``vox_ready``
      - setup, hold
-     - 1.100, 1.319
-     - 0.265, 0.720
+     - 0.575, 1.780
+     - -0.029, 0.904
    * - ``vox_valid``, ``vox_data``
      - clock to output
-     - 3.145 to 4.084
-     - 1.486 to 1.767
+     - 3.154 to 3.766
+     - 1.453 to 1.659
    * - ``cfg_req``
      - setup, hold
-     - 1.524, -0.194
-     - 0.624, -0.055
+     - 1.674, -0.084
+     - 0.673, -0.023
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]``
      - setup, hold
-     - 0.398, -0.102
-     - 0.130, -0.025
+     - 0.331, -0.093
+     - 0.099, -0.018
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output
-     - 0.933 to 1.102
-     - 0.405 to 0.481
+     - 0.939 to 1.824
+     - 0.400 to 0.647
    * - ``rst_n``
      - setup (release)
-     - -2.276
-     - -1.131
+     - -2.272
+     - -1.104
    * - ``cfg_rst_n``
      - setup (release)
-     - 0.064
-     - -0.004
+     - 0.114
+     - 0.010
 
 Notes on the models:
 
-- Transitions of the functional outputs at 15 fF are 0.11 to 0.13 ns at
-  slow and 0.05 ns at fast. Input pins load 0.05 pF or less, except ``clk``
-  (0.21 pF) and ``test_mode`` (0.31 pF).
+- Transitions of the functional outputs at 15 fF are 0.09 to 0.13 ns at
+  slow and 0.04 to 0.05 ns at fast. Input pins load 0.044 pF or less at slow
+  and 0.035 pF or less at fast, except ``clk`` (0.27 and 0.22 pF),
+  ``test_mode`` (0.29 and 0.23 pF), ``scan_en`` (0.18 and 0.14 pF) and
+  ``rst_n`` (0.056 and 0.045 pF).
 - ``cfg_wdata[31:16]``, ``geo_data[31:24]`` and ``det_data[54]`` are not
   read and have no arcs (Enza-VOX interface, Detection beat, Geometry packet
   and Register port).
 - ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
   holds them at 0. The arcs on ``scan_in`` and ``scan_out`` belong to the
   functional mode and are not the shift timing.
-- The models were timed on the SPEF from nominal extraction. Sign-off times
-  the slow corner at 1.12 times that capacitance, so the slow model is a
-  little optimistic beside sign-off.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make views-compare`` times each model in a wrapper against the flat block
+at the same corner, with the block on the flow's extraction at sign-off's
+capacitance factor. Both sides count the port delays from the clock edge at
+the pin. The table gives the largest difference of model slack less flat
+slack over the bits of each group, so a positive figure means the model reads
+better than the block. For outputs, setup is the clock-to-output check, and
+the resets have no hold check. The figures are FP3's, from its database and
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports (model - flat, ns)
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - ``det_valid``, ``det_data``
+     - +0.182
+     - +0.196
+     - +0.113
+     - +0.051
+   * - ``geo_valid``, ``geo_data``
+     - +0.178
+     - +0.211
+     - +0.110
+     - +0.055
+   * - ``vox_ready``
+     - +0.254
+     - +0.181
+     - +0.139
+     - +0.046
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - +0.089
+     - +0.067
+     - +0.040
+     - +0.020
+   * - ``scan_in``
+     - +0.201
+     - +0.234
+     - +0.121
+     - +0.065
+   * - ``rst_n``, release
+     - +2.759
+     -
+     - +1.287
+     -
+   * - ``cfg_rst_n``, release
+     - +0.399
+     -
+     - +0.179
+     -
+   * - ``det_ready``
+     - -0.038
+     - +0.026
+     - -0.054
+     - +0.046
+   * - ``geo_ready``
+     - -0.034
+     - +0.023
+     - -0.053
+     - +0.045
+   * - ``vox_valid``, ``vox_data``
+     - -0.029
+     - +0.027
+     - -0.051
+     - +0.046
+   * - ``cfg_ack``, ``cfg_rdata``
+     - -0.023
+     - +0.026
+     - -0.019
+     - +0.018
+   * - ``scan_out``
+     - +0.030
+     - -0.012
+     - -0.001
+     - +0.029
+
+The comparison shows three causes:
+
+- The models' check arcs carry no OCV derate, because OpenSTA's
+  ``write_timing_model`` sets the SDC's derates aside. Input setup and hold
+  therefore read better than flat.
+- Each output has one clock-to-output arc, which serves hold as well. Setup
+  at the functional outputs reads slightly worse than flat, and hold reads
+  better, most at the fast corner.
+- ``rst_n`` and ``cfg_rst_n`` are bounded by a maximum delay from the pin that
+  ignores clock latency, while the model folds the latency into their arcs.
+  The chip must time the resets from that bound in the functional SDC (8.51 ns
+  for ``rst_n`` and 20 ns for ``cfg_rst_n``), not from the arcs.
+
+The chip must therefore either add the positive figures of the table as margin
+on the block's ports, group by group and corner by corner, or time the block
+flat from ``enza_vox.v`` and the SPEF of each corner, which is what sign-off
+did. As margin this is up to 0.25 ns of setup and 0.23 ns of hold on the
+inputs at slow (0.14 ns and 0.07 ns at fast), and up to 0.05 ns of hold and
+0.03 ns of setup on the outputs.
 
 Scan
 ----
@@ -426,11 +542,15 @@ data between ``scan_in[k]`` and ``scan_out[k]``.
 ============ ========= ====================== ===========================
 chain        clock     flops                  run
 ============ ========= ====================== ===========================
-0 to 5       clk       1,162 each             FP2, ``make scan-shift``
-6            clk       1,163                  FP2, ``make scan-shift``
-7            cfg_clk   63                     FP2, ``make scan-shift``
-all          both      8,198                  FP2, ``make scan-shift``
+0 to 5       clk       1,162 each             FP3, global placement log
+6            clk       1,163                  FP3, global placement log
+7            cfg_clk   63                     FP3, global placement log
+all          both      8,198                  FP3, global placement log
 ============ ========= ====================== ===========================
+
+The lengths are those that the stitching reported in FP3's global placement,
+and they are the same as FP2's. FP3's final netlist holds the same 8,198 scan
+flops.
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns
 (25 MHz), so a full load takes 1,163 edges, or 46.5 us. The tester holds
@@ -440,7 +560,8 @@ clocks is free. In the shift SDC every port has 10 ns outside the block, in
 and out, against its chain's clock. In FP2 shift met setup at every corner
 with +19.39 ns at worst (slow) and hold with +0.134 ns at worst (fast), as
 ``signoff`` slack reads it. A simulation of FP2's final netlist moved a
-pattern through each chain in exactly its length (``make scan-shift``).
+pattern through each chain in exactly its length (``make scan-shift``). FP3's
+netlist has not been shifted in simulation.
 
 In functional use the chip ties ``scan_en`` and ``test_mode`` low. ``scan_in``
 may be tied either way, and ``scan_out`` carries no information.
@@ -486,9 +607,10 @@ Open items and limitations
 --------------------------
 
 FP1's whole verdict was SIGNOFF FAIL, and FP2 closed its exception and
-port-buffer misses. The first six rows below are what sign-off still lists as
-open, and the last two come from the run records. Closing them will change
-the netlist and the views, so the chip must not treat FP2's views as final.
+port-buffer misses. The first six rows below are what FP2's sign-off still
+listed as open, and the last two come from the run records. They stand as FP2
+left them until FP3's sign-off run has finished, and the chip must not treat
+FP3's views as final before that run passes.
 
 .. list-table::
    :header-rows: 1

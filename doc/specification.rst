@@ -190,6 +190,32 @@ and the bank pipelines when idle. Each geometry set has two, one for its
 origin words, which are placed at the lanes, and one for the words that stay
 with the loader (DR-21). The SRAM clocks are never gated.
 
+The trees as built in FP3, from the final database with extraction at
+sign-off's factor for each corner:
+
+- clk has one tree of eight levels of ``sg13g2_buf_16`` from the pin, with
+  sink clusters of at most eight (the kit's fanout limit) and buffers at most
+  100 um apart. The SRAMs have a tree of their own, and 99 delay buffers
+  balance the branches against one another. The 78 clock gates each drive a tree of their
+  own below them. In all there are 1,940 tree buffers and 659 dummy loads.
+- The ECO gives a register a clock buffer of its own when its clock pin is
+  over 150 ps at the slow corner. FP3 had none.
+
+========================================= ============ ============ ============
+clk at its 8,135 registers (ns)           slow         typical      fast
+========================================= ============ ============ ============
+mean insertion delay                      2.884        1.852        1.286
+earliest to latest register               2.481-3.172  1.623-2.059  1.138-1.463
+port registers from the mean              -0.13/+0.21  -0.08/+0.16  -0.06/+0.13
+SRAM clock pins from the mean             -0.24/+0.42  -0.12/+0.27  -0.06/+0.19
+worst clock pin slew (with the SRAMs)     0.144        0.089        0.069
+========================================= ============ ============ ============
+
+The figures are ``flow/clock_report.tcl`` at the route stage on FP3's final
+database, one corner a session (``make clock-skew`` runs the slow and fast
+corners, and the typical one was run with ``CHECK_CORNER=typ``). Bank 4's SRAM is clocked latest, 0.42 ns
+after the mean at slow, and no path through it fails in FP3.
+
 Modes
 ~~~~~
 
@@ -319,6 +345,54 @@ central band                       544.6 um high
   TopMetal1, and Metal5 straps across the macros' Metal4 supply pins.
   TopMetal2 is left to the chip.
 - The static IR drop stays within 3% of each rail.
+
+As built
+~~~~~~~~
+
+The regions below are those of the closing run FP3, written by
+``flow/floorplan.py`` from the fixed outline and the synthesized netlist.
+Coordinates are die coordinates in um. The regions hold their cells through
+global placement and are removed before legalization.
+
+================================== ========================== ====================================
+region                             box (x0, y0 to x1, y1)     content in FP3
+================================== ========================== ====================================
+update file fence                  280.3, 567.0 to            13,929 cells with the drain router's
+                                   823.2, 1,179.4             78 crossing flops, 8.0% of the core
+ray-word copy                      130.6, 797.6 to            180 flops
+                                   280.3, 948.8
+bank 0 and bank 1 regions          823.4 to 2,424.4,          about 2,520 cells each, split at
+                                   y 1,365.3 to 1,515.3       x 1,623.8
+bank 6 and bank 7 regions          823.4 to 2,424.4,          about 2,520 cells each, split at
+                                   y 231.1 to 381.1           x 1,623.8
+central band                       y 600.9 to 1,145.5         banks 2 to 5, drain router, sweep
+west region                        x 10.1 to 823.4            lanes, update file, geometry,
+                                                              registers, bridge
+================================== ========================== ====================================
+
+The macros stand at x 843.4 and 1,718.9, and at y 11.3, 381.1, 1,145.5 and
+1,515.3, with 20 um halos. The update file's fence is sized for half its
+cells' area (0.5 of the fence), with the rest left to repair buffers, and it
+stays inside the 15% of requirement 9.
+
+Global routing keeps 0.35 of the Metal2 tracks and 0.5 of the Metal3 tracks
+in each gcell outside the fence, and 0.6 and 0.7 inside it, where the drain
+select's nets cross the whole file (run G10). Metal4 and Metal5 keep 0.85
+everywhere.
+
+The grid as built:
+
+====================== ========= =========== =========== ==============================
+layer                  use       width (um)  pitch (um)  where
+====================== ========= =========== =========== ==============================
+Metal1                 rails     0.44        3.78        every row
+Metal5                 straps    1.8         30.0        across each SRAM's Metal4 pins
+TopMetal1              straps    2.2         75.6        whole core, 32 per rail, pins
+====================== ========= =========== =========== ==============================
+
+Each VDD strap on TopMetal1 lies east of its VSS strap, 2.0 um apart. The rails join
+the TopMetal1 straps through via stacks at every crossing, and the Metal5
+straps over the SRAMs join both the macros' pins and TopMetal1.
 
 Sizing
 ------
