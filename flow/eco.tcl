@@ -109,6 +109,70 @@ global_connect
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -verbose
 
+# WEAK DRIVERS
+# Gates with no larger size in the library (nand3_1, xnor2_1, nor2_2) drive
+# long nets in the update file's fence, at up to 1.19 ns a stage in FP3, and
+# neither sizing nor the resizer's buffering takes them (R9). Each such
+# driver on a failing path, with over 0.4 ns in its stage, gets a buf_8 that
+# takes over its net. A driver with larger sizes is swapped for the largest
+# within four times its own.
+set families [dict create]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size]} {
+            dict lappend families $family $size
+        }
+    }
+}
+set weak_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 5 -slack_max 0.0] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && $arrival - $previous > 0.4} {
+            dict set weak_drivers [get_full_name $pin] $pin
+        }
+        set previous $arrival
+    }
+}
+set weak_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set weak_fixes 0
+dict for {name pin} $weak_drivers {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [$iterm getInst]
+    set cell [[$driver getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family size]} {
+        continue
+    }
+    set larger {}
+    foreach option [dict get $families $family] {
+        if {$option > $size && $option <= 4 * $size} {
+            lappend larger $option
+        }
+    }
+    set larger [lsort -integer $larger]
+    if {[llength $larger]} {
+        set master [[ord::get_db] findMaster ${family}_[lindex $larger end]]
+        $driver swapMaster $master
+        utl::info FLW 948 "Driver $name swapped from $cell to [$master getName]"
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set long_net [$iterm getNet]
+    set buffer_name eco_drive_[incr weak_fixes]
+    set buffer [odb::dbInst_create $block $weak_buffer $buffer_name]
+    set stub [odb::dbNet_create $block ${buffer_name}_net]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $long_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 949 "Buffer $buffer_name after $name ($cell)"
+}
+global_connect
+
 # REPAIR BY BUFFERING
 # With placement as the source, every net that repair changes from here on is
 # estimated from its Steiner tree and the layer RC, and the others keep their
