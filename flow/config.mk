@@ -39,6 +39,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SLEW_MARGIN         = 20
 export CAP_MARGIN          = 20
 export REPAIR_SETUP_MARGIN = 0.25
+# The ECO on the routed database repairs on the flow's own extraction, which
+# read FP3's worst path 0.096 ns better than sign-off did (-0.242 against
+# -0.338 ns), so its setup repair keeps 0.12 ns in hand.
+export ECO_SETUP_MARGIN    = 0.12
 
 # REPORTS
 # The stock metrics take two to three minutes a stage at this size. Placed

@@ -106,16 +106,16 @@ global_connect
 # Without a parasitics source the resizer keeps the extracted values of every
 # net it resizes, but it cannot model a new wire, so buffering fails here with
 # RSZ-0075 and is left to the next step.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -verbose
 
 # WEAK DRIVERS
 # Gates with no larger size in the library (nand3_1, xnor2_1, nor2_2) drive
 # long nets in the update file's fence, at up to 1.19 ns a stage in FP3, and
 # neither sizing nor the resizer's buffering takes them (R9). Each such
-# driver on a failing path, with over 0.4 ns in its stage, gets a buf_8 that
-# takes over its net. A driver with larger sizes is swapped for the largest
-# within four times its own.
+# driver on a path within the ECO's setup margin, with over 0.4 ns in its
+# stage, gets a buf_8 that takes over its net. A driver with larger sizes is
+# swapped for the largest within four times its own.
 set families [dict create]
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -125,7 +125,7 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 set weak_drivers [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 5 -slack_max 0.0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 5 -slack_max $::env(ECO_SETUP_MARGIN)] {
     set previous ""
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -195,7 +195,7 @@ if {[design_is_routed]} {
     # session does not load, so repair keeps a margin of a fifth.
     repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning -verbose
 }
 report_worst_slack -max -digits 3

@@ -57,6 +57,9 @@ R6    route of G6 with the two-step ECO            sign-off   -1.40     -47.1   
 R7    route of G8, before its ECO                  det. route -1.81     -31.5      +0.01    0          0     not read     r6_r7_route.rst
 R7    R7 with its ECO, finished                    sign-off   -1.34     -121       +0.02    0          n/a   1,278,123    r6_r7_route.rst
 G10   C8 with more tracks in the fence             global rt. +0.09     0          +0.05    0          n/a   1,271,423    g10_fence_routing.rst
+R8    route of G10, stopped in antenna repair      det. route n/a       n/a        n/a      0          n/a   not read     fp3_closing_run.rst
+FP3   make signoff, clean clone, release bars      sign-off   -0.338    -1.46      +0.040   0          0     1,276,594    fp3_closing_run.rst
+R9    second ECO round on FP3, stopped             ECO        -0.283    -0.84      n/a      n/a        n/a   not read     fp3_closing_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -87,10 +90,10 @@ ECO and IR findings on FP2's data are in ``e2_eco_buffering.rst`` and
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``. ``routed.png`` is FP2's routed block, drawn
+with ``flow/layout_image.tcl``. ``routed.png`` is FP3's routed block, drawn
 by the same script with the routing layers.
 
 ``signoff.csv`` holds the main figures that sign-off's record check
 compares against. It is written by ``signoff run signoff/enza_vox.toml --only
-bench,size,placement,routing,power,ir,slack --record`` on FP2's database and
+bench,size,placement,routing,power,ir,slack --record`` on FP3's database and
 is not edited by hand.
