@@ -127,3 +127,20 @@ R8 and R9
   session, and the resizer reported that it could not repair the rest. It
   was stopped in its detailed routing, so its figures were not extracted.
   Another round of the same moves does not close the loop.
+
+R10 and FP4
+-----------
+
+- R10 ran the ECO with its weak-driver step (d0f99ff) on FP3's final
+  database, on four threads. In its session setup read +0.018 ns with TNS 0
+  after buffering. Its detailed routing finished and wrote its database,
+  but the machine was shut down before its extracted timing was read, and
+  the database was lost with it.
+- FP4 reran the ECO and the finishing stages in FP3's checkout at d0f99ff,
+  from FP3's filled database, on twelve threads. Its session read +0.003 ns
+  with TNS 0 after 16 weak-driver buffers and swaps. It was in the ECO's
+  antenna rounds when the machine was shut down, and nothing of it was kept.
+- Neither figure was read by sign-off. FP3 read its worst path 0.096 ns
+  worse in ``signoff`` slack than in the ECO's session, so the ECO now keeps
+  0.12 ns of setup in hand (``ECO_SETUP_MARGIN`` in ``flow/config.mk``), for
+  the next closing run.

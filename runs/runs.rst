@@ -60,6 +60,8 @@ G10   C8 with more tracks in the fence             global rt. +0.09     0       
 R8    route of G10, stopped in antenna repair      det. route n/a       n/a        n/a      0          n/a   not read     fp3_closing_run.rst
 FP3   make signoff, clean clone, release bars      sign-off   -0.338    -1.46      +0.040   0          0     1,276,594    fp3_closing_run.rst
 R9    second ECO round on FP3, stopped             ECO        -0.283    -0.84      n/a      n/a        n/a   not read     fp3_closing_run.rst
+R10   weak-driver ECO step on FP3, not read        ECO        +0.018    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
+FP4   FP3's clone at d0f99ff, ECO again, lost      ECO        +0.003    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
