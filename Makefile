@@ -70,16 +70,31 @@ route-report:
 		IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 		openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
 
-# Setup by sizing and hold on extracted parasitics, then routed again. The
+# Setup by sizing and buffering and hold on extracted parasitics, then routed
+# again, in two rounds: the second starts from the first one's routed and
+# extracted result, since the first round's buffering repairs on estimated
+# wires, which read the drain-select loop optimistic. The first round keeps
+# ECO_SETUP_MARGIN in its buffering step too, as FP5 ran it; the second keeps
+# 0.35 ns there, FP5's 0.12 ns and the 0.231 ns by which the estimate read its
+# worst path better than extraction (flow/eco.tcl, REPAIR BY BUFFERING). The
 # result replaces the routed database that the finishing stages read.
-ECO_ODB := $(RESULTS)/5_4_eco.odb
+ECO_ROUND1 := $(RESULTS)/5_4_eco.odb
+ECO_ODB := $(RESULTS)/5_5_eco.odb
+ECO_RUN = $(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract && \
+	$(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
 
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
+$(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ECO_RUN,5_3_fillcell.odb,5_4_eco,0.12)
+	test -s $@
+
+$(ECO_ODB): $(ECO_ROUND1)
+	rm -f $@
+	$(call ECO_RUN,5_4_eco.odb,5_5_eco,0.35)
 	test -s $@
 	cp $@ $(RESULTS)/5_route.odb
 

@@ -1,5 +1,11 @@
+# One ECO round on a routed and filled database: ECO_INPUT is the database it
+# starts from and ECO_STEM the name of what it writes (the Makefile's eco).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+# Cells and nets that a round adds are named after it, so that a second
+# round does not meet the first one's names.
+set prefix [dict get {5_4_eco eco 5_5_eco eco2} $::env(ECO_STEM)]
 
 # EXTRACTED TIMING
 # Port delays count from the tree's mean arrival, as after the clock tree.
@@ -7,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -45,7 +51,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
         continue
     }
-    set name eco_port_[string map {[ _ ] {}} $port]
+    set name ${prefix}_port_[string map {[ _ ] {}} $port]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set inner [odb::dbNet_create $block ${name}_net]
     if {[$bterm getIoType] eq "INPUT"} {
@@ -87,7 +93,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     set tree_net [$iterm getNet]
-    set name eco_clock_[incr clock_fixes]
+    set name ${prefix}_clock_[incr clock_fixes]
     set buffer [odb::dbInst_create $block $clock_buffer $name]
     set leaf_net [odb::dbNet_create $block ${name}_net]
     $leaf_net setSigType CLOCK
@@ -160,7 +166,7 @@ dict for {name pin} $weak_drivers {
     }
     lassign [$iterm getAvgXY] found x y
     set long_net [$iterm getNet]
-    set buffer_name eco_drive_[incr weak_fixes]
+    set buffer_name ${prefix}_drive_[incr weak_fixes]
     set buffer [odb::dbInst_create $block $weak_buffer $buffer_name]
     set stub [odb::dbNet_create $block ${buffer_name}_net]
     $iterm disconnect
@@ -174,12 +180,15 @@ dict for {name pin} $weak_drivers {
 global_connect
 
 # REPAIR BY BUFFERING
-# With placement as the source, every net that repair changes from here on is
-# estimated from its Steiner tree and the layer RC, and the others keep their
-# extracted values. The estimates read low against extraction, so sizing is
-# done first on extracted values. On a block that still reads as fully routed,
-# repair_timing would take the router's guides instead, which this session
-# does not have (RSZ-0074).
+# With placement as the source, the resizer estimates nets from their Steiner
+# trees and the layer RC, and the sizing above is therefore done first, on
+# extracted values. The estimate reads the drain-select loop optimistic: on
+# FP5's first-round database, extraction read -0.318 ns and the same
+# database estimated from placement -0.087 ns, and the first round's session
+# read -0.023 ns where routing gave -0.318 ns. The setup repair in this step
+# therefore keeps ECO_ESTIMATE_MARGIN in hand. On a block that still reads as
+# fully routed, repair_timing would take the router's guides instead, which
+# this session does not have (RSZ-0074).
 if {[design_is_routed]} {
     utl::warn FLW 945 "No net changed before repair, so slew, load and setup are not buffered"
 } else {
@@ -195,7 +204,7 @@ if {[design_is_routed]} {
     # session does not load, so repair keeps a margin of a fifth.
     repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+    repair_timing -setup -setup_margin $::env(ECO_ESTIMATE_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning -verbose
 }
 report_worst_slack -max -digits 3
@@ -230,12 +239,12 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 942 "Nets routed again after the ECO: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_STEM).rpt
 global_connect
 
 # DETAILED ROUTING
 # As the route stage does it, with antenna repair after the first pass.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -243,7 +252,7 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_args
     incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 943 "Unrouted nets after the ECO"
 }
@@ -251,4 +260,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM).odb

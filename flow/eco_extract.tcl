@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 # PARASITICS FOR THE ECO
 # Extraction drops the router's patches from the loaded database, so it runs
@@ -9,6 +9,6 @@ load_design 5_3_fillcell.odb 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/5_4_eco_fast.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
