@@ -62,6 +62,7 @@ FP3   make signoff, clean clone, release bars      sign-off   -0.338    -1.46   
 R9    second ECO round on FP3, stopped             ECO        -0.283    -0.84      n/a      n/a        n/a   not read     fp3_closing_run.rst
 R10   weak-driver ECO step on FP3, not read        ECO        +0.018    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
 FP4   FP3's clone at d0f99ff, ECO again, lost      ECO        +0.003    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
+FP5   make signoff at afb708f, release bars        sign-off   -0.318    -0.52      +0.007   0          0     1,277,189    fp5_fp6_release_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
