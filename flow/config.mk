@@ -39,9 +39,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SLEW_MARGIN         = 20
 export CAP_MARGIN          = 20
 export REPAIR_SETUP_MARGIN = 0.25
-# The ECO on the routed database repairs on the flow's own extraction, which
-# read FP3's worst path 0.096 ns better than sign-off did (-0.242 against
-# -0.338 ns), so its setup repair keeps 0.12 ns in hand.
+# The ECO's session read FP3's worst path 0.096 ns better after its repair
+# than sign-off read it once routed (-0.242 against -0.338 ns), so its setup
+# repair keeps 0.12 ns in hand. The flow's extraction agrees with sign-off's;
+# the difference lies in the estimated wires of its buffering step, for which
+# the second round keeps more (Makefile, eco).
 export ECO_SETUP_MARGIN    = 0.12
 
 # REPORTS
