@@ -9,14 +9,17 @@ Liberty models. What the ports do is given in the interface note (Enza-VOX
 interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
-The block is not signed off yet. Every figure in this note names the run that
+The block is signed off: FP6's release run of ``signoff`` gave SIGNOFF PASS
+(README, Release 1.0). Every figure in this note names the run that
 gave it. The views, the outline, pins and supplies, the Liberty arcs and their
-accuracy, the clock arrivals, the clock gates and the scan chain lengths come
-from FP3, the closing full pass, read from its views and its final database.
-The figures that come from sign-off (power, IR drop, slack, shift slack, DRC,
-electrical and clock checks, and the open items) are still those of FP2, the
-second full pass (run records, FP1 and FP2), because FP3's sign-off run has
-not finished. They will be replaced from it.
+accuracy, the clock gates and the scan chain lengths come from FP3, read from
+its views and its final database. FP6, the release run of release 1.0, has
+the same outline, pins, grid, clock trees and scan chains: after FP3 only the
+ECO changed, and only on data paths (run records, FP5 and FP6). The figures
+that come from sign-off (power, IR drop, slack, shift slack, DRC, LVS,
+electrical and clock checks) and the clock arrivals are FP6's. FP6's Liberty
+models were written by ``make views`` but not compared again with flat
+timing.
 
 Views
 -----
@@ -191,15 +194,14 @@ each strap between two TopMetal2 crossings comes on top of it.
 ====================================== ================ ===================
 item                                   value            source
 ====================================== ================ ===================
-power, typical corner (1.20 V, 25 C)   65.3 mW          FP2, ``signoff`` power
-worst static drop on VDD               1.66 mV (0.14%)  FP2, ``signoff`` ir
-worst static drop on VSS               1.30 mV (0.11%)  FP2, ``signoff`` ir
+power, typical corner (1.20 V, 25 C)   67.6 mW          FP6, ``signoff`` power
+worst static drop, either rail         2.0 mV (0.17%)   FP6, ``signoff`` ir
 block limit on each rail               3% (36 mV)       specification
 ====================================== ================ ===================
 
 The power figure takes its activity from the testbench's workload on the
-final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 54 mA on
-each rail, or about 1.7 mA a strap. If the chip holds the same 3% from its
+final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 56 mA on
+each rail, or about 1.8 mA a strap. If the chip holds the same 3% from its
 supply pads to the block's cells, about 34 mV of it is left for the chip's
 grid. Current density in the block's grid was not judged.
 
@@ -238,21 +240,21 @@ is what the Liberty models give as the clock-tree path of each clock pin.
      - fast
      - run
    * - clk, mean arrival at its 8,135 registers
-     - 2.88
+     - 2.90
      - 1.29
-     - FP3, ``make clock-skew``
+     - FP6, ``make clock-skew``
    * - clk, earliest to latest register
-     - 2.48 to 3.17
-     - 1.14 to 1.46
-     - FP3, ``make clock-skew``
+     - 2.48 to 3.24
+     - 1.14 to 1.49
+     - FP6, ``make clock-skew``
    * - clk, its 166 port registers from the mean
-     - -0.13 to +0.21
-     - -0.06 to +0.13
-     - FP3, ``make clock-skew``
+     - -0.15 to +0.22
+     - -0.07 to +0.12
+     - FP6, ``make clock-skew``
    * - clk, SRAM clock pins
-     - 2.65 to 3.30
+     - 2.64 to 3.29
      - 1.22 to 1.48
-     - FP3, ``make clock-skew``
+     - FP6, ``make clock-skew``
    * - clk, Liberty clock-tree path (min to max)
      - 2.14 to 3.07
      - 1.05 to 1.44
@@ -264,9 +266,9 @@ is what the Liberty models give as the clock-tree path of each clock pin.
 
 The arrivals are taken on the flow's extraction of the routed block at
 sign-off's capacitance factor for each corner. The latest SRAM clock pins are
-bank 4's, 0.42 ns after the mean at the slow corner. The insertion delay grew
-from 2.61 ns after the clock tree (C5) to 2.82 ns on FP2's routed block and
-2.88 ns on FP3's at the slow corner, so a chip that balances against an early
+bank 4's, 0.40 ns after the mean at the slow corner. The insertion delay grew
+from 2.61 ns after the clock tree (C5) to 2.82 ns on FP2's routed block,
+2.88 ns on FP3's and 2.90 ns on FP6's at the slow corner, so a chip that balances against an early
 abstract must expect it to move. No figure was taken at the typical corner.
 Clock gates (78 of them in FP3, test enable from ``scan_en``) stop parts of
 the core tree when idle, and the SRAM clocks are never gated.
@@ -557,11 +559,10 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns
 ``rst_n`` and ``cfg_rst_n`` high and steady through shift, since
 ``test_mode`` routes them to the flops directly. The phase between the two
 clocks is free. In the shift SDC every port has 10 ns outside the block, in
-and out, against its chain's clock. In FP2 shift met setup at every corner
-with +19.39 ns at worst (slow) and hold with +0.134 ns at worst (fast), as
-``signoff`` slack reads it. A simulation of FP2's final netlist moved a
-pattern through each chain in exactly its length (``make scan-shift``). FP3's
-netlist has not been shifted in simulation.
+and out, against its chain's clock. In FP6 shift met setup at every corner
+with +20.27 ns at worst (slow) and hold with +0.046 ns at worst (fast), as
+``signoff`` slack reads it. A simulation of FP6's final netlist moved a
+pattern through each chain in exactly its length (``make scan-shift``).
 
 In functional use the chip ties ``scan_en`` and ``test_mode`` low. ``scan_in``
 may be tied either way, and ``scan_out`` carries no information.
@@ -601,57 +602,25 @@ against the block's own shapes.
 The LEF carries no antenna data. The chip's router cannot see the gate area
 behind the block's inputs or the diffusion of its outputs, so the chip's
 antenna check must run on the merged GDS. Every switching port has its own
-buffer inside the block (FP2, ``signoff`` electrical).
+buffer inside the block (FP6, ``signoff`` electrical).
 
 Open items and limitations
 --------------------------
 
-FP1's whole verdict was SIGNOFF FAIL, and FP2 closed its exception and
-port-buffer misses. The first six rows below are what FP2's sign-off still
-listed as open, and the last two come from the run records. They stand as FP2
-left them until FP3's sign-off run has finished, and the chip must not treat
-FP3's views as final before that run passes.
+FP6's release run of ``signoff`` found nothing open in the block: setup
++0.097 ns at the slow corner, hold +0.046 ns at worst, clock pin slew 89.6 ps
+at worst, no electrical miss, and DRC, LVS, antennas and routing clean.
+``signoff/pending`` is empty. What the chip must still allow for:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 52 18
-
-   * - item
-     - figure
-     - run
-   * - setup, slow corner, mode func
-     - -2.30 ns worst, 257 of 16,846 endpoints, -99.0 ns in all, 212 of
-       them on the update file's merge and drain paths
-     - FP2, ``signoff`` slack
-   * - requirement 9, lanes' key registers to the update file's entries
-     - -0.035 ns at the slow corner on nominal extraction
-     - FP2, ``make requirement9``
-   * - data pin slew, slow corner, both modes
-     - 25 pins over, worst 3.61 ns against 2.51 ns (bank 2)
-     - FP2, ``signoff`` electrical
-   * - SRAM enable slew, typical corner, both modes
-     - bank 2's ``A_MEN`` and ``A_REN`` at 0.61 ns against 0.476 ns
-     - FP2, ``signoff`` electrical
-   * - load, slow and typical corners, both modes
-     - one repair buffer at 337.7 fF (slow) and 305.6 fF (typical) against
-       300 fF
-     - FP2, ``signoff`` electrical
-   * - clock pin slew, typical corner, both modes
-     - 4 of 8,198 clock pins at 236.6 ps against 150 ps, on the geometry
-       set's gated tree
-     - FP2, ``signoff`` clocks
-   * - DRC, the kit's deck
-     - clean in all nine parts on FP1's GDS. On FP2's GDS eight parts found
-       nothing and the ninth left no result.
-     - FP1, FP2, ``signoff`` drc
-   * - the flow's own IR analysis
-     - 6.3% worst on VDD with the flow's default sources, not explained
-       beside sign-off's 0.14%
-     - FP2, ``6_report``
-
-As FP2 stands, the block does not run at 117.5 MHz at the slow corner. Hold
-met at the slow, typical and fast corners in both modes (+0.023 ns at worst,
-FP2), and routing, antennas and LVS were clean in FP1 and FP2.
+- The Liberty models read the inputs up to 0.25 ns of setup and 0.23 ns of
+  hold optimistic at the slow corner against flat timing, and the resets'
+  bound optimistic too (FP3, Model accuracy). Keep that margin at the top,
+  or time the block flat.
+- The block's setup margin at the slow corner is 0.097 ns, on the update
+  file's drain select and on bank 0's queue count (+0.098 ns), both
+  between registers inside the block.
+- The DRC deck ran without the kit's extra rules, which ``signoff`` leaves
+  out of a release of over 10,000 cells, and density was not checked.
 
 Limitations that no open item covers:
 

@@ -216,6 +216,12 @@ database, one corner a session (``make clock-skew`` runs the slow and fast
 corners, and the typical one was run with ``CHECK_CORNER=typ``). Bank 4's SRAM is clocked latest, 0.42 ns
 after the mean at slow, and no path through it fails in FP3.
 
+FP6, the release run, has the same trees: its two ECO rounds changed only
+the data paths and gave no register a clock buffer. Its ``make
+clock-skew`` reads a mean insertion of 2.895 ns at slow and 1.294 ns at fast,
+the registers from 2.476 to 3.238 ns and from 1.137 to 1.489 ns, and bank 4's
+SRAM 0.40 ns after the mean at slow.
+
 Modes
 ~~~~~
 

@@ -103,3 +103,112 @@ weak drivers on extracted values with 0.12 ns in hand, and keeps 0.35 ns
 round adds are named after it, since the second round would otherwise meet
 the first one's names (a first try of the second round stopped on that,
 ODB-0440).
+
+FP6
+---
+
+FP6 started at 16:37 in FP5's checkout at c249a73. The second ECO round
+took 64 minutes, most of it in detailed routing (38 minutes) and two rounds
+of antenna repair, the finishing stages seven minutes and the views four.
+
+============================== ============== ============ =====================
+stage                          worst setup    TNS          read by
+============================== ============== ============ =====================
+first round's result           -0.318 ns      -0.524 ns    the ECO's session
+ECO, after buffering           +0.287 ns      0            the ECO's session
+final, extracted at 1.12       +0.097 ns      0            ``signoff`` slack
+============================== ============== ============ =====================
+
+The second round sized 19 cells on extracted values, put a buf_8 after three
+weak drivers (nand3_1 on ``_14831_``, ``_16198_`` and ``_18995_``, the last
+two on FP5's worst path) and swapped two buf_8 for buf_16. Its buffering
+step added 5 buffers for slew, load and fanout and 15 for setup with 28
+cells resized, and 9 for hold, and 902 nets were routed again. Between its
+session and sign-off the worst path lost 0.190 ns, against 0.295 ns in the
+first round.
+
+Sign-off with the release bars, as ``make signoff SIGNOFF_FLAGS=--release``
+ran it:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          10 of 10 items passed, 1175 s
+   PASS  drc          3 of 3 items passed, 1186 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   FAIL  record       16 of 17 items passed
+         fail setup_slack_ns: 0.097329, recorded as -0.3183 (within 0.17)
+   SIGNOFF FAIL enza_vox (not signed off): 29 passed; failed: record;
+   not applicable: frozen, rebuilt, levels, faults
+
+Every check of the block passed; the record check failed because
+``runs/signoff.csv`` still held FP5's setup slack. ``signoff run ...
+--record`` on FP6's final database (the subset of checks that writes the
+figures) renewed it (60ed676), and ``signoff run signoff/enza_vox.toml
+--release`` was run again in the same checkout on the same database after
+pulling it.
+
+FP6's figures from ``signoff``: setup +0.097 ns at the slow corner in mode
+func (+1.809 ns typical, +2.149 ns fast), hold +0.046 ns at worst (fast
+corner, both modes), shift setup +20.27 ns, worst clock pin slew 89.6 ps,
+power 67.6 mW at the typical corner, IR drop 2.0 mV (0.17%), 72,080
+synthesized and 84,828 placed cells, utilization 59.7%, no router or DRC
+violation, and the mean clock insertion 2.895, 1.861 and 1.294 ns at slow,
+typical and fast.
+
+FP6's own checks
+----------------
+
+All passed (``make checks`` on FP6's final database, as ``make signoff``
+ran them after the first release run):
+
+- xcheck: no unknown on ``det_ready``, ``geo_ready``, ``vox_valid`` or
+  ``cfg_ack`` after either reset.
+- scan-shift: 8 chains (6 of 1,162 flops, 1,163 and 63), each shifting out
+  after exactly its length.
+- requirement9: 10 checks passed, printed below.
+- utilization: 59.7% (standard cells 30.7%, SRAMs 29.0%), 84,828 placed
+  cells.
+- clock-skew: 8,135 registers on ``clk``, mean arrival 2.895 ns at slow
+  and 1.294 ns at fast; the 166 port registers -0.147 to +0.221 ns from the
+  mean at slow and -0.067 to +0.122 ns at fast; clock pin slew at most
+  0.144 ns (slow) and 0.069 ns (fast).
+
+Requirement 9 after routing, as ``make requirement9`` prints it:
+
+.. code-block:: text
+
+   pass: lanes L5 to update file entries        0.350 ns (56 to 808 flops, worst at u_update_file/entry_older[69]$_DFF_PN0_/D)
+   pass: bank 0 W to its registers              0.878 ns (35 to 490 flops, worst at gen_bank[0].u_bank/queue_count[2]$_DFF_PN0_/D)
+   pass: bank 1 W to its registers              0.373 ns (35 to 495 flops, worst at gen_bank[1].u_bank/b0_tag[4]$_DFFE_PN0P_/D)
+   pass: bank 7 W to its registers              0.449 ns (35 to 494 flops, worst at gen_bank[7].u_bank/b0_delta[2]$_DFFE_PN0P_/D)
+   pass: update file flops span 554.9 x 612.4 um at (272.2, 567.0), 8.2% of the core (at most 15%, 908 flops)
+   requirement9: PASS 10 checks
+
+(banks 2 to 6 at +0.538 ns and more are left out of the excerpt.) The lanes
+reached the entries at +0.048 ns in FP3; in FP6 they stand at +0.350 ns,
+about the second round's buffering margin of 0.35 ns. Which of the ECO's
+changes moved them was not examined.
+
+The release run
+---------------
+
+``signoff run signoff/enza_vox.toml --release`` in FP6's checkout at
+60ed676, on FP6's final database, after the record was renewed:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 1241 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  lvs          10 of 10 items passed, 1246 s
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS enza_vox: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 30 checks that passed are lock, design, size, bench, structure,
+crossings, equiv, placement, coverage, grid, antenna, parasitics,
+electrical, macros, slack, corners, gatesim, mutants, constrained, clocks,
+exceptions, sdc, power, routing, rtl, ir, drc, lvs, goals and record.

@@ -63,6 +63,7 @@ R9    second ECO round on FP3, stopped             ECO        -0.283    -0.84   
 R10   weak-driver ECO step on FP3, not read        ECO        +0.018    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
 FP4   FP3's clone at d0f99ff, ECO again, lost      ECO        +0.003    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
 FP5   make signoff at afb708f, release bars        sign-off   -0.318    -0.52      +0.007   0          0     1,277,189    fp5_fp6_release_run.rst
+FP6   second ECO round on FP5, release bars        sign-off   +0.097    0          +0.046   0          0     1,277,893    fp5_fp6_release_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -93,10 +94,10 @@ ECO and IR findings on FP2's data are in ``e2_eco_buffering.rst`` and
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``. ``routed.png`` is FP3's routed block, drawn
+with ``flow/layout_image.tcl``. ``routed.png`` is FP6's routed block, drawn
 by the same script with the routing layers.
 
 ``signoff.csv`` holds the main figures that sign-off's record check
 compares against. It is written by ``signoff run signoff/enza_vox.toml --only
-bench,size,placement,routing,power,ir,slack --record`` on FP3's database and
-is not edited by hand.
+bench,size,placement,routing,power,ir,slack,constrained,exceptions --record``
+on FP6's database and is not edited by hand.
