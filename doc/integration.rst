@@ -18,8 +18,8 @@ the same outline, pins, grid, clock trees and scan chains: after FP3 only the
 ECO changed, and only on data paths (run records, FP5 and FP6). The figures
 that come from sign-off (power, IR drop, slack, shift slack, DRC, LVS,
 electrical and clock checks) and the clock arrivals are FP6's. FP6's Liberty
-models were written by ``make views`` but not compared again with flat
-timing.
+models, written by ``make views``, were compared with flat timing again
+(Model accuracy).
 
 Views
 -----
@@ -441,7 +441,11 @@ the pin. The table gives the largest difference of model slack less flat
 slack over the bits of each group, so a positive figure means the model reads
 better than the block. For outputs, setup is the clock-to-output check, and
 the resets have no hold check. The figures are FP3's, from its database and
-views.
+views. ``make views-compare`` on FP6's views and database gave the same
+picture: at the slow corner the data inputs read up to 0.253 ns of setup
+(``vox_ready``) and 0.237 ns of hold (``scan_in``) optimistic and the reset
+bound 2.825 ns (``rst_n``), at the fast corner up to 0.139 ns, 0.067 ns and
+1.324 ns.
 
 .. list-table::
    :header-rows: 1

@@ -212,3 +212,16 @@ The 30 checks that passed are lock, design, size, bench, structure,
 crossings, equiv, placement, coverage, grid, antenna, parasitics,
 electrical, macros, slack, corners, gatesim, mutants, constrained, clocks,
 exceptions, sdc, power, routing, rtl, ir, drc, lvs, goals and record.
+
+Views
+-----
+
+``make views`` in FP6 wrote every view and its check passed. ``make
+views-compare``, run afterwards in the same checkout on four threads, found
+the models optimistic against flat timing at the same corner, as in FP3: at
+slow up to 0.253 ns of setup (``vox_ready``) and 0.237 ns of hold
+(``scan_in``) on the inputs, and 2.825 ns on the bound of ``rst_n``; at fast
+0.139 ns, 0.067 ns and 1.324 ns. The check fails its 20 ps tolerance at both
+corners (26 and 21 items), as it did on FP3; it is not part of ``make
+signoff``, and the integration notes (Model accuracy) say what the chip must
+allow for.
