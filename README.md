@@ -66,7 +66,8 @@ Release 1.0 is commit 60ed676, the commit that its release `signoff` run
 read. Its RTL, constraints, flow, ECO and sign-off configuration are what
 FP5 and FP6 built the block with; against c249a73, which FP6's flow ran, it
 differs only in the run records, the README, `runs/signoff.csv`, the
-layout picture and one comment in `flow/config.mk`.
+emptied `signoff/pending`, the layout picture and one comment in
+`flow/config.mk`.
 
 How it was built (record `runs/fp5_fp6_release_run.rst`): FP5 ran `make
 signoff SIGNOFF_FLAGS=--release` from a clean clone of afb708f on eight
@@ -89,9 +90,9 @@ It leaves open:
 
 - fill and density, which the chip must add and check on its merged GDS;
   the kit's extra DRC rules, which the release run leaves out;
-- the Liberty models, which read the inputs up to 0.25 ns of setup and
-  0.23 ns of hold optimistic at the slow corner against flat timing (FP3,
-  integration notes, Model accuracy);
+- the Liberty models, which read the inputs up to 0.253 ns of setup and
+  0.237 ns of hold optimistic at the slow corner against flat timing
+  (`make views-compare` on FP6, integration notes, Model accuracy);
 - capture-mode test, test patterns and memory test access, which the block
   does not have;
 - the two mutant survivors below;
