@@ -19,9 +19,11 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# Full sign-off: the flow to GDS with its ECO, the hand-off views, every check
-# of the command, then the project's own checks on the routed database
-# SIGNOFF_FLAGS=--release adds the release bars, under which no item may be open.
+# Full sign-off: the flow to GDS with its ECO, the hand-off views and their
+# comparison with flat timing, every check of the command, then the project's
+# own checks on the routed database. A failing step fails the target after the
+# rest have run. SIGNOFF_FLAGS=--release adds the release bars, under which no
+# item may be open.
 FINAL_ODB := build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
 SIGNOFF_FLAGS ?=
 
@@ -29,6 +31,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) views
 	@status=0; \
+	$(MAKE) views-compare || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_ODB=$(CURDIR)/$(FINAL_ODB) CHECK_STAGE=route || status=1; \
 	exit $$status

@@ -5,16 +5,20 @@ VIEWS_GDS        ?= $(dir $(VIEWS_ODB))6_final.gds
 VIEWS_DIR        ?= $(CURDIR)/build/views
 VIEWS_THREADS    ?= 4
 VIEWS_PARASITICS ?= extract
+VIEWS_CORNERS    ?= slow typ fast
 VIEWS_RUN := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
-VIEWS_CHECK := VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit flow/views_check.tcl
+VIEWS_CHECK := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" sta -no_init -no_splash -exit flow/views_check.tcl
 
 .PHONY: views views-check views-compare
 
 # GDS, LEF, netlist, SPEF and the SDC of each mode, then a Liberty model for
 # each corner, each from a session of its own. The models are written from the
-# functional SDC without set_driving_cell, because the driving cell's delay
-# would otherwise count into every input arc.
+# functional SDC without set_load. A port load stays in the reduced parasitics
+# when write_timing_model sets it aside, so the clock-to-output tables counted
+# the 15 fF twice. The driving cells stay, so that the clock pins' slew and the
+# port nets' RC are as in flat timing, and model_checks.tcl takes the driver's
+# delay into the pin capacitance off every arc.
 views:
 	@test -s $(VIEWS_ODB) || { echo "views: no database $(VIEWS_ODB)"; exit 1; }
 	@test -s $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS)"; exit 1; }
@@ -25,9 +29,10 @@ views:
 		$(VIEWS_RUN) flow/write_views.tcl
 	VIEWS_VIEW=shift VIEWS_SDC=flow/enza_vox_shift.sdc \
 		$(VIEWS_RUN) flow/write_views.tcl
-	sed '/^[[:space:]]*set_driving_cell/d' flow/enza_vox.sdc > $(VIEWS_DIR)/timing_model.sdc
-	! grep -q set_driving_cell $(VIEWS_DIR)/timing_model.sdc
-	for corner in slow fast; do \
+	sed '/^[[:space:]]*set_load/d' flow/enza_vox.sdc > $(VIEWS_DIR)/timing_model.sdc
+	! grep -q set_load $(VIEWS_DIR)/timing_model.sdc
+	grep -q '^set_driving_cell' $(VIEWS_DIR)/timing_model.sdc
+	for corner in $(VIEWS_CORNERS); do \
 		VIEWS_VIEW=$$corner VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc \
 			$(VIEWS_RUN) flow/write_views.tcl || exit 1; \
 	done
@@ -40,9 +45,9 @@ views-check:
 
 # Each model's port slack against flat timing of the database at the same
 # corner, the model in a wrapper and the block with the flow's extraction at
-# sign-off's factor. Both corners run, and the target fails after them if
-# either found the model optimistic or could not compare a port.
-VIEWS_CORNERS ?= slow fast
+# sign-off's factor. Every corner runs, and the target fails after them if any
+# found a port more than 20 ps optimistic or 0.1 ns pessimistic, had no model
+# or could not compare a port.
 views-compare:
 	@test -s $(VIEWS_ODB) || { echo "views-compare: no database $(VIEWS_ODB)"; exit 1; }
 	status=0; \

@@ -1,4 +1,5 @@
 set views $::env(VIEWS_DIR)
+set corners $::env(VIEWS_CORNERS)
 
 # VIEW FILES
 # Each view not empty, and with a line that belongs to this block
@@ -11,8 +12,9 @@ set expected {
     enza_vox_fast.spef {*D_NET}
     enza_vox_func.sdc  {create_clock -name clk -period 8.5100}
     enza_vox_shift.sdc {create_clock -name clk -period 40.0000}
-    enza_vox_slow.lib  {cell ("enza_vox")}
-    enza_vox_fast.lib  {cell ("enza_vox")}
+}
+foreach corner $corners {
+    dict set expected enza_vox_$corner.lib {cell ("enza_vox")}
 }
 dict for {name text} $expected {
     set path $views/$name
@@ -73,7 +75,7 @@ proc largest {path pattern type tables} {
     return $worst
 }
 
-foreach corner {slow fast} {
+foreach corner $corners {
     set path $views/enza_vox_$corner.lib
     read_liberty $path
     set cell [get_lib_cells -quiet enza_vox_$corner/enza_vox]
@@ -107,11 +109,20 @@ foreach corner {slow fast} {
         [llength [dict get $arcs setup]]]
 }
 
-# Both corners in one session give the fast model the slow clock-to-output.
-set slow_output [lindex [dict get $figures slow] 0]
-set fast_output [lindex [dict get $figures fast] 0]
-if {$slow_output <= $fast_output} {
-    error "slow clock-to-output on vox_* $slow_output ns is not above fast $fast_output ns"
+# Corners in one session give the faster models the slow clock-to-output.
+set order [lmap corner {slow typ fast} {
+    if {$corner ni $corners} continue
+    set corner
+}]
+foreach slower [lrange $order 0 end-1] faster [lrange $order 1 end] {
+    set slower_output [lindex [dict get $figures $slower] 0]
+    set faster_output [lindex [dict get $figures $faster] 0]
+    if {$slower_output <= $faster_output} {
+        error "$slower clock-to-output on vox_* $slower_output ns is not above $faster $faster_output ns"
+    }
+}
+if {[llength $order] != [llength $corners]} {
+    error "corners '$corners' are not all of slow, typ and fast"
 }
 
 # SUMMARY

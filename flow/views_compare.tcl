@@ -8,23 +8,28 @@ set side $::env(VIEWS_SIDE)
 
 set corners {
     slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C 1.12}
+    typ  {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C 1.0}
     fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C 0.88}
 }
 lassign [dict get $corners $corner] cell_view sram_view factor
+set model $views/enza_vox_$corner.lib
 set model_figures $views/compare_${corner}_model.txt
 
 # A model slack may exceed the flat one by 20 ps at most. That covers the
 # model's load-table interpolation and rounding, which are a few ps, and stays
-# well inside the 50 ps hold uncertainty that the chip's analysis adds.
+# well inside the 50 ps hold uncertainty that the chip's analysis adds. A
+# model more than 0.1 ns worse than the block would cost the chip margin it
+# does not need, and points at an arc that is wrong the other way.
 set tolerance 0.020
+set pessimism 0.100
 
 # PORT FIGURES
 # Both sides read flow/enza_vox.sdc without ::clock_tree_built, so every port
 # delay counts from the clock edge at the clock pin, and propagate the clocks
 # afterwards. The wrapper has no register for the mean arrival to refer to,
 # and the pin is where the model's arcs start. set_driving_cell stays on both
-# sides, as in sign-off, so the model's pin capacitance is driven as the
-# block's port net is.
+# sides, as in sign-off. In the wrapper the driver sees the model pin's
+# lumped capacitance and no RC, as a chip's analysis does.
 proc read_constraints {sdc} {
     unset -nocomplain ::clock_tree_built
     read_sdc $sdc
@@ -90,8 +95,11 @@ proc port_figures {views} {
 # them in force.
 if {$side eq "model"} {
     file delete $model_figures
+    if {![file exists $model] || [file size $model] == 0} {
+        error "no model $model"
+    }
     read_liberty $platform/lib/$cell_view.lib
-    read_liberty $views/enza_vox_$corner.lib
+    read_liberty $model
     set cell [get_lib_cells -quiet enza_vox_$corner/enza_vox]
     if {$cell eq ""} {
         error "enza_vox_$corner.lib has no cell enza_vox in library enza_vox_$corner"
@@ -154,11 +162,6 @@ report_parasitic_annotation
 read_constraints $project/flow/enza_vox.sdc
 set flat [port_figures $views]
 
-# The SPEF that the model was timed on, to show how much of the difference
-# it accounts for
-read_spef $views/enza_vox_$corner.spef
-set nominal [port_figures $views]
-
 # COMPARISON
 if {![file exists $model_figures]} {
     error "no model figures in $model_figures"
@@ -179,10 +182,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 set failures {}
 set optimistic {}
+set pessimistic {}
 set unpathed {}
 set groups {}
 set worst {setup {-1e9 -} hold {-1e9 -}}
-foreach flat_row $flat nominal_row $nominal {
+set least {setup {1e9 -} hold {1e9 -}}
+foreach flat_row $flat {
     lassign $flat_row name direction flat_setup flat_hold flat_bounds
     if {![dict exists $model $name]} {
         lappend failures "$name: no pin in the model"
@@ -201,7 +206,7 @@ foreach flat_row $flat nominal_row $nominal {
 
     set group [regsub {\[\d+\]$} $name {}]
     foreach check {setup hold} model_slack [list $model_setup $model_hold] \
-        flat_slack [list $flat_setup $flat_hold] nominal_slack [lrange $nominal_row 2 3] {
+        flat_slack [list $flat_setup $flat_hold] {
         if {$model_slack eq "-" && $flat_slack eq "-"} {
             dict incr unpathed "$group $check"
             continue
@@ -211,27 +216,29 @@ foreach flat_row $flat nominal_row $nominal {
             continue
         }
         set difference [expr {$model_slack - $flat_slack}]
-        set share [expr {$nominal_slack - $flat_slack}]
         if {$difference > $tolerance} {
             dict incr optimistic "$group $check"
+        }
+        if {$difference < -$pessimism} {
+            dict incr pessimistic "$group $check"
         }
         if {$difference > [lindex [dict get $worst $check] 0]} {
             dict set worst $check [list $difference $name]
         }
+        if {$difference < [lindex [dict get $least $check] 0]} {
+            dict set least $check [list $difference $name]
+        }
 
         # Per group and check: bits, worst model and flat slack, and the
-        # largest difference with the SPEF's share of it
+        # largest and smallest difference
         set key [list $group $check]
         if {![dict exists $groups $key]} {
-            dict set groups $key [list {} $model_slack $flat_slack $difference $share]
+            dict set groups $key [list {} $model_slack $flat_slack $difference $difference]
         }
-        lassign [dict get $groups $key] bits worst_model worst_flat largest largest_share
-        if {$difference > $largest} {
-            set largest $difference
-            set largest_share $share
-        }
+        lassign [dict get $groups $key] bits worst_model worst_flat largest smallest
         dict set groups $key [list [concat $bits $name] [expr {min($worst_model, $model_slack)}] \
-            [expr {min($worst_flat, $flat_slack)}] $largest $largest_share]
+            [expr {min($worst_flat, $flat_slack)}] [expr {max($largest, $difference)}] \
+            [expr {min($smallest, $difference)}]]
     }
 }
 foreach name [dict keys $model] {
@@ -243,23 +250,32 @@ foreach key [lsort [dict keys $optimistic]] {
     lappend failures [format "%s %s: optimistic by more than %.3f ns on %d of %d bits" \
         $group $check $tolerance [dict get $optimistic $key] $total]
 }
+foreach key [lsort [dict keys $pessimistic]] {
+    lassign $key group check
+    set total [llength [lindex [dict get $groups $key] 0]]
+    lappend failures [format "%s %s: pessimistic by more than %.3f ns on %d of %d bits" \
+        $group $check $pessimism [dict get $pessimistic $key] $total]
+}
+if {[llength $flat] == 0} {
+    lappend failures "no port of the block was compared"
+}
 
 # REPORT
 proc columns {groups group check} {
     if {![dict exists $groups [list $group $check]]} {
         return [format "%8s %8s %8s %8s" - - - -]
     }
-    lassign [dict get $groups [list $group $check]] bits model flat difference share
-    return [format "%8.3f %8.3f %8.3f %8.3f" $model $flat $difference $share]
+    lassign [dict get $groups [list $group $check]] bits model flat largest smallest
+    return [format "%8.3f %8.3f %8.3f %8.3f" $model $flat $largest $smallest]
 }
 
 set lines {}
 lappend lines "enza_vox_$corner.lib against the flat block at $corner, extraction x $factor, slack in ns"
-lappend lines "diff: largest model - flat over the bits, positive where the model is optimistic"
-lappend lines "spef: of that bit, the flat slack gained on the views' SPEF of the corner"
+lappend lines "most: largest model - flat over the bits, positive where the model is optimistic"
+lappend lines "least: smallest model - flat over the bits, negative where the model is pessimistic"
 lappend lines [format "%-10s %4s   %-35s   %-35s" "" "" "setup" "hold"]
 lappend lines [format "%-10s %4s   %8s %8s %8s %8s   %8s %8s %8s %8s" \
-    group bits model flat diff spef model flat diff spef]
+    group bits model flat most least model flat most least]
 foreach group [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
     set bits {}
     foreach check {setup hold} {
@@ -272,6 +288,8 @@ foreach group [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
 }
 lappend lines [format "worst optimism: setup %.3f ns (%s), hold %.3f ns (%s), tolerance %.3f ns" \
     {*}[dict get $worst setup] {*}[dict get $worst hold] $tolerance]
+lappend lines [format "worst pessimism: setup %.3f ns (%s), hold %.3f ns (%s), tolerance %.3f ns" \
+    {*}[dict get $least setup] {*}[dict get $least hold] $pessimism]
 if {[dict size $unpathed] > 0} {
     set counts [lmap {key count} $unpathed {concat $key $count}]
     lappend lines "no path on either side, in bits: [join $counts {, }]"

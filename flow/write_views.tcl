@@ -10,6 +10,7 @@ set view $::env(VIEWS_VIEW)
 # top level.
 set corners {
     slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
 }
 if {[dict exists $corners $view]} {
@@ -32,9 +33,10 @@ read_db $::env(VIEWS_ODB)
 # wrote, so the models and SDCs are timed on the SPEFs handed over. The
 # annotation comes before read_sdc, where the port delays take the mean clock
 # arrival. The extraction rules are nominal, and sign-off takes the slow
-# corner at 1.12 times their capacitance and the fast one at 0.88, so each
-# model is timed on a SPEF of its own at that factor. On the nominal SPEF the
-# slow model read the outputs' setup up to 0.18 ns better than flat timing.
+# corner at 1.12 times their capacitance, the fast one at 0.88 and the
+# typical one at 1.0, so each model is timed on the SPEF of its factor. On the
+# nominal SPEF the slow model read the outputs' setup up to 0.18 ns better
+# than flat timing.
 # VIEWS_PARASITICS=estimate is for trials on a global-routed database only,
 # and writes no SPEF.
 source $platform/setRC.tcl
@@ -86,8 +88,16 @@ switch $view {
     shift {
         write_sdc -no_timestamp $views/enza_vox_shift.sdc
     }
-    slow - fast {
-        write_timing_model -library_name enza_vox_$view -cell_name enza_vox $views/enza_vox_$view.lib
+    slow - typ - fast {
+        # write_timing_model sets the derates aside while it times the block,
+        # so its setup and hold arcs carry no OCV, which a chip's derates
+        # never add to a check arc. It also subtracts the clock latency from
+        # the resets' bounds, which ignore it, and counts the driving cells'
+        # delay into every arc. model_checks.tcl times every check arc again
+        # with the derates in force, and takes the drive off all arcs.
+        set model $views/enza_vox_$view.lib
+        write_timing_model -library_name enza_vox_$view -cell_name enza_vox $model
+        source [file dirname [info script]]/model_checks.tcl
     }
     default {
         error "unknown view $view"
