@@ -15,3 +15,13 @@ foreach group [$block getGroups] {
     }
     utl::info FLW 905 "Fence $name released before legalization, $members cells"
 }
+
+# MIRRORING
+# optimize_mirroring in this OpenROAD breaks ties in an order that follows
+# memory addresses, so the same database mirrored one cell more or less in a
+# checkout at another path (29,977 against 29,978 after placement repair, and
+# the same after the tree). The stage's own call is made a no-op, and the
+# project's scripts do not call it, so that the layout follows from the commit.
+proc ::optimize_mirroring {args} {
+    utl::info FLW 954 "Mirroring optimization left out"
+}

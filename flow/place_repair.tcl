@@ -14,7 +14,6 @@ if {[remove_rebuffer_chains]} {
 }
 
 detailed_placement
-optimize_mirroring
 utl::info FLW 910 "Placement violations after setup repair: [check_placement -verbose]"
 estimate_parasitics -placement
 

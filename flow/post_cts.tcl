@@ -22,7 +22,6 @@ if {[remove_rebuffer_chains]} {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
-optimize_mirroring
 utl::info FLW 911 "Placement violations after clock tree repair: [check_placement -verbose]"
 estimate_parasitics -placement
 global_connect
