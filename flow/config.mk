@@ -100,6 +100,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 
 # Repair on global-route parasitics sizes only, as global_route_layers.tcl
 # sets it up. The stock repair rebuilt rebuffer chains there for minutes (G1).

@@ -8,6 +8,8 @@ foreach net $::held_nets {
 source $::env(DESIGN_FLOW_DIR)/capture_flops.tcl
 source $::env(DESIGN_FLOW_DIR)/fence_buffers.tcl
 source $::env(DESIGN_FLOW_DIR)/scan_stitch.tcl
+source $::env(DESIGN_FLOW_DIR)/reset_tree.tcl
 
-# Port buffers and the placer's own buffers came in after the grid was built.
+# Port buffers, the placer's own buffers and the reset tree came in after the
+# grid was built.
 global_connect

@@ -76,3 +76,8 @@ reason = "geometry words use bits 23 to 0, and the sender sign-extends into the 
 what = "unread_input"
 names = ["det_data[54]"]
 reason = "the frame start bit is read in slot 0 only, and is reserved in slot 1"
+
+# DRC
+# The kit's extra rules run at a release too.
+[decks]
+extra_rules = true
