@@ -64,6 +64,10 @@ R10   weak-driver ECO step on FP3, not read        ECO        +0.018    0       
 FP4   FP3's clone at d0f99ff, ECO again, lost      ECO        +0.003    0          n/a      n/a        n/a   not read     fp3_closing_run.rst
 FP5   make signoff at afb708f, release bars        sign-off   -0.318    -0.52      +0.007   0          0     1,277,189    fp5_fp6_release_run.rst
 FP6   second ECO round on FP5, release bars        sign-off   +0.097    0          +0.046   0          0     1,277,893    fp5_fp6_release_run.rst
+D1    FP5's flow at another path, stage by stage   det. route n/a       n/a        n/a      0          n/a   not read     d1_g11_g12_rebuild.rst
+Y1    synthesis with each ABC script, no wires     synthesis  n/a       n/a        n/a      not run    n/a   not read     d1_g11_g12_rebuild.rst
+G11   buffers beside drivers, reset tree           global rt. -0.153    n/a        +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
+G12   G11 with setup repaired after hold           global rt. +0.23     0          +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
