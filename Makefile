@@ -76,8 +76,7 @@ route-report:
 # wires, which read the drain-select loop optimistic. The first round keeps
 # ECO_SETUP_MARGIN in its buffering step too, as FP5 ran it; the second keeps
 # 0.35 ns there, FP5's 0.12 ns and the 0.231 ns by which the estimate read its
-# worst path better than extraction (flow/eco.tcl, REPAIR BY BUFFERING). The
-# result replaces the routed database that the finishing stages read.
+# worst path better than extraction (flow/eco.tcl, REPAIR BY BUFFERING).
 ECO_ROUND1 := $(RESULTS)/5_4_eco.odb
 ECO_ODB := $(RESULTS)/5_5_eco.odb
 ECO_RUN = $(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
@@ -85,7 +84,9 @@ ECO_RUN = $(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 	$(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
 
-eco: $(ECO_ODB)
+REROUTE_ODB := $(RESULTS)/5_6_reroute.odb
+
+eco: $(REROUTE_ODB)
 
 $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 	rm -f $@
@@ -95,6 +96,13 @@ $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 $(ECO_ODB): $(ECO_ROUND1)
 	rm -f $@
 	$(call ECO_RUN,5_4_eco.odb,5_5_eco,0.35)
+	test -s $@
+
+# Nets that the kit's deck finds at fault after the router's own check
+# passed them are routed again (flow/reroute.tcl).
+$(REROUTE_ODB): $(ECO_ODB) flow/reroute.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_6_reroute
 	test -s $@
 	cp $@ $(RESULTS)/5_route.odb
 

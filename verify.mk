@@ -23,7 +23,9 @@ function:
 # comparison with flat timing, every check of the command, then the project's
 # own checks on the routed database. A failing step fails the target after the
 # rest have run. SIGNOFF_FLAGS=--release adds the release bars, under which no
-# item may be open.
+# item may be open. A release of over 10,000 cells leaves the kit's extra DRC
+# rules out, so the drc check runs a second time beside it without the bars,
+# with the main and the extra rules (about 100 minutes).
 FINAL_ODB := build/orfs/results/ihp-sg13g2/enza_vox/base/6_final.odb
 SIGNOFF_FLAGS ?=
 
@@ -32,8 +34,12 @@ signoff:
 	$(MAKE) views
 	@status=0; \
 	$(MAKE) views-compare || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only drc --out $(CURDIR)/build/signoff_drc > $(CURDIR)/build/signoff_drc.log 2>&1 & \
+	deck=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_ODB=$(CURDIR)/$(FINAL_ODB) CHECK_STAGE=route || status=1; \
+	wait $$deck || status=1; \
+	cat $(CURDIR)/build/signoff_drc.log; \
 	exit $$status
 
 # CI: every step runs, and the tally line closes the log

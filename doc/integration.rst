@@ -9,17 +9,18 @@ Liberty models. What the ports do is given in the interface note (Enza-VOX
 interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
-The block is signed off: FP6's release run of ``signoff`` gave SIGNOFF PASS
-(README, Release 1.0). Every figure in this note names the run that
-gave it. The views, the outline, pins and supplies, the Liberty arcs and their
-accuracy, the clock gates and the scan chain lengths come from FP3, read from
-its views and its final database. FP6, the release run of release 1.0, has
+Release 1.0 is signed off: FP6's release run of ``signoff`` gave SIGNOFF
+PASS (README, Release 1.0). Every figure in this note names the run that
+gave it. The outline, pins and supplies, the clock gates and the scan chain
+lengths come from FP3, read from its views and its final database. FP6 has
 the same outline, pins, grid, clock trees and scan chains: after FP3 only the
 ECO changed, and only on data paths (run records, FP5 and FP6). The figures
 that come from sign-off (power, IR drop, slack, shift slack, DRC, LVS,
-electrical and clock checks) and the clock arrivals are FP6's. FP6's Liberty
-models, written by ``make views``, were compared with flat timing again
-(Model accuracy).
+electrical and clock checks) and the clock arrivals are FP6's. The Liberty
+arcs and their accuracy are FP7's, a clean build of release 1.1's flow
+(README, Release 1.1), whose views are written the way this note describes.
+Release 1.0's own views were written the old way and read the block better
+than it is (Model accuracy).
 
 Views
 -----
@@ -41,14 +42,16 @@ view                     content
 ``enza_vox_func.sdc``    functional constraints as the block was timed
 ``enza_vox_shift.sdc``   scan shift constraints as the block was timed
 ``enza_vox_slow.lib``    timing model at the slow corner (1.08 V, 125 C), mode func
+``enza_vox_typ.lib``     timing model at the typical corner (1.20 V, 25 C), mode func
 ``enza_vox_fast.lib``    timing model at the fast corner (1.32 V, -40 C), mode func
 ======================== ==================================================================
 
-Each Liberty model was written in a session with only its own corner loaded,
-from the functional SDC without ``set_driving_cell``, so that the fast model
-does not take the slow clock-to-output. Each was timed on the SPEF of its own
-corner (``enza_vox_slow.spef`` and ``enza_vox_fast.spef``). There is no
-typical model and no model of the shift mode.
+Each Liberty model is written in a session with only its own corner loaded,
+so that the fast model does not take the slow clock-to-output, and is timed
+on the SPEF of its corner (the nominal one at typical). The models are
+written from the functional SDC with its driving cells and without its
+output load, and their check arcs are then timed again with the SDC's 5% OCV
+derates in force (Model accuracy). There is no model of the shift mode.
 
 Outline
 -------
@@ -359,183 +362,172 @@ closed with an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
      - 10.0
 
 The Liberty models give the same ports as arcs from the clock pin. The table
-holds the worst value of each group, read from every arc of FP3's
-``enza_vox_slow.lib`` and ``enza_vox_fast.lib``. Clock-to-output is taken at
-15 fF. A negative setup means the data may arrive after the clock edge at the
-pin, because the block's registers are clocked later than the pin.
+holds the worst value of each group, read from every arc of FP7's
+``enza_vox_slow.lib``, ``enza_vox_typ.lib`` and ``enza_vox_fast.lib``.
+Clock-to-output is taken at 15 fF. A negative setup means the data may
+arrive after the clock edge at the pin, because the block's registers are
+clocked later than the pin. The resets' arcs hold only the block's own
+delay and recovery check (Resets in the chip's constraints, below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 26 18 18
+   :widths: 34 21 15 15 15
 
    * - ports
      - arc (ns)
      - slow
+     - typical
      - fast
    * - ``det_valid``, ``det_data``
      - setup, hold
-     - -1.347, 1.759
-     - -0.733, 0.867
+     - -1.116, 1.871
+     - -0.768, 1.223
+     - -0.592, 0.886
    * - ``det_ready``
      - clock to output
-     - 3.808 to 3.899
-     - 1.672 to 1.701
+     - 3.847 to 3.937
+     - 2.416 to 2.478
+     - 1.651 to 1.678
    * - ``geo_valid``, ``geo_data``
      - setup, hold
-     - -1.114, 1.770
-     - -0.659, 0.936
+     - -0.822, 1.866
+     - -0.611, 1.241
+     - -0.503, 0.902
    * - ``geo_ready``
      - clock to output
-     - 4.492 to 4.694
-     - 1.905 to 1.974
+     - 4.615 to 4.831
+     - 2.843 to 2.992
+     - 1.901 to 1.975
    * - ``vox_ready``
      - setup, hold
-     - 0.575, 1.780
-     - -0.029, 0.904
+     - 0.958, 1.838
+     - 0.460, 1.212
+     - 0.165, 0.890
    * - ``vox_valid``, ``vox_data``
      - clock to output
-     - 3.154 to 3.766
-     - 1.453 to 1.659
+     - 3.028 to 3.587
+     - 1.940 to 2.262
+     - 1.354 to 1.542
    * - ``cfg_req``
      - setup, hold
-     - 1.674, -0.084
-     - 0.673, -0.023
+     - 1.775, -0.026
+     - 1.077, -0.013
+     - 0.715, 0.000
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]``
      - setup, hold
-     - 0.331, -0.093
-     - 0.099, -0.018
+     - 0.333, -0.029
+     - 0.195, -0.005
+     - 0.109, 0.004
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output
-     - 0.939 to 1.824
-     - 0.400 to 0.647
+     - 0.925 to 1.741
+     - 0.575 to 1.026
+     - 0.380 to 0.630
    * - ``rst_n``
-     - setup (release)
-     - -2.272
-     - -1.104
+     - bound (release)
+     - 0.482
+     - 0.287
+     - 0.181
    * - ``cfg_rst_n``
-     - setup (release)
-     - 0.114
-     - 0.010
+     - bound (release)
+     - 0.491
+     - 0.290
+     - 0.183
 
 Notes on the models:
 
-- Transitions of the functional outputs at 15 fF are 0.09 to 0.13 ns at
-  slow and 0.04 to 0.05 ns at fast. Input pins load 0.044 pF or less at slow
-  and 0.035 pF or less at fast, except ``clk`` (0.27 and 0.22 pF),
-  ``test_mode`` (0.29 and 0.23 pF), ``scan_en`` (0.18 and 0.14 pF) and
-  ``rst_n`` (0.056 and 0.045 pF).
+- Input pins load 0.043 pF or less at slow, except ``clk`` (0.27 pF),
+  ``test_mode`` (0.29 pF), ``scan_en`` (0.14 pF) and ``rst_n`` (0.057 pF).
 - ``cfg_wdata[31:16]``, ``geo_data[31:24]`` and ``det_data[54]`` are not
   read and have no arcs (Enza-VOX interface, Detection beat, Geometry packet
   and Register port).
 - ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
   holds them at 0. The arcs on ``scan_in`` and ``scan_out`` belong to the
   functional mode and are not the shift timing.
+- The check arcs carry the block's 5% OCV. The clock-to-output arcs and the
+  clock tree latency are nominal and take the chip's own cell derate.
+
+Resets in the chip's constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block each reset pin reaches only its synchronizer, and the block
+bounds that path to one period of its clock without clock latency. A Liberty
+check always counts from the clock pin, so the models give the resets' arcs
+as the internal delay and recovery alone, and the chip must time the resets
+with the same bound rather than as synchronous inputs:
+
+.. code-block:: tcl
+
+   set_max_delay 8.51 -ignore_clock_latency -to [get_pins u_enza_vox/rst_n]
+   set_false_path -hold -to [get_pins u_enza_vox/rst_n]
+   set_max_delay 20.0 -ignore_clock_latency -to [get_pins u_enza_vox/cfg_rst_n]
+   set_false_path -hold -to [get_pins u_enza_vox/cfg_rst_n]
+
+The instance name is the chip's own. ``make views-compare`` applies the
+block's SDC, which carries the same bounds, to the model.
 
 Model accuracy
 ~~~~~~~~~~~~~~
 
 ``make views-compare`` times each model in a wrapper against the flat block
 at the same corner, with the block on the flow's extraction at sign-off's
-capacitance factor. Both sides count the port delays from the clock edge at
-the pin. The table gives the largest difference of model slack less flat
-slack over the bits of each group, so a positive figure means the model reads
-better than the block. For outputs, setup is the clock-to-output check, and
-the resets have no hold check. The figures are FP3's, from its database and
-views. ``make views-compare`` on FP6's views and database gave the same
-picture: at the slow corner the data inputs read up to 0.253 ns of setup
-(``vox_ready``) and 0.237 ns of hold (``scan_in``) optimistic and the reset
-bound 2.825 ns (``rst_n``), at the fast corner up to 0.139 ns, 0.067 ns and
-1.324 ns.
+capacitance factor and the SDC's driving cells on both sides. Both sides
+count the port delays from the clock edge at the pin. It fails on any port
+whose model slack is more than 20 ps better or 0.1 ns worse than the flat
+slack. On FP7 it passed at every corner:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
+========== ================================ ================================
+corner     most optimistic (model - flat)   most pessimistic
+========== ================================ ================================
+slow       +0.009 ns, ``scan_out[6]`` setup -0.008 ns, ``scan_out[6]`` hold
+typical    +0.009 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
+fast       +0.010 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
+========== ================================ ================================
 
-   * - ports (model - flat, ns)
-     - slow setup
-     - slow hold
-     - fast setup
-     - fast hold
-   * - ``det_valid``, ``det_data``
-     - +0.182
-     - +0.196
-     - +0.113
-     - +0.051
-   * - ``geo_valid``, ``geo_data``
-     - +0.178
-     - +0.211
-     - +0.110
-     - +0.055
-   * - ``vox_ready``
-     - +0.254
-     - +0.181
-     - +0.139
-     - +0.046
-   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-     - +0.089
-     - +0.067
-     - +0.040
-     - +0.020
-   * - ``scan_in``
-     - +0.201
-     - +0.234
-     - +0.121
-     - +0.065
-   * - ``rst_n``, release
-     - +2.759
-     -
-     - +1.287
-     -
-   * - ``cfg_rst_n``, release
-     - +0.399
-     -
-     - +0.179
-     -
-   * - ``det_ready``
-     - -0.038
-     - +0.026
-     - -0.054
-     - +0.046
-   * - ``geo_ready``
-     - -0.034
-     - +0.023
-     - -0.053
-     - +0.045
-   * - ``vox_valid``, ``vox_data``
-     - -0.029
-     - +0.027
-     - -0.051
-     - +0.046
-   * - ``cfg_ack``, ``cfg_rdata``
-     - -0.023
-     - +0.026
-     - -0.019
-     - +0.018
-   * - ``scan_out``
-     - +0.030
-     - -0.012
-     - -0.001
-     - +0.029
+The 10 ps on ``scan_out[6]`` comes from its 0.23 pF port net, which the
+clock-to-output table takes as a lumped load. Release 1.0's models, written
+straight from ``write_timing_model``, were up to 0.253 ns of setup and
+0.237 ns of hold optimistic on the inputs at slow and 2.825 ns on the
+``rst_n`` bound (FP6), and the same check fails on them (26 items at slow).
+The causes, each corrected in the way the models are now written:
 
-The comparison shows three causes:
+- ``write_timing_model`` sets the SDC's derates aside while it times the
+  block, so its check arcs carry no OCV, and a chip's derates never reach a
+  check arc. ``flow/model_checks.tcl`` times every check arc again in the
+  same session with the derates in force and writes the result into the
+  model.
+- It subtracts the clock latency from the resets' bounds, which ignore it.
+  The resets' arcs are now the internal delay and check alone.
+- It counted the 15 fF output load twice in the clock-to-output tables. The
+  model is written without ``set_load``.
+- It counts the input driver's delay into every arc, while the chip's
+  analysis adds its own. The driver stays in the session, so that the pin
+  slews and the port nets are those of flat timing, and its delay into the
+  pin's Liberty capacitance is taken off each arc.
 
-- The models' check arcs carry no OCV derate, because OpenSTA's
-  ``write_timing_model`` sets the SDC's derates aside. Input setup and hold
-  therefore read better than flat.
-- Each output has one clock-to-output arc, which serves hold as well. Setup
-  at the functional outputs reads slightly worse than flat, and hold reads
-  better, most at the fast corner.
-- ``rst_n`` and ``cfg_rst_n`` are bounded by a maximum delay from the pin that
-  ignores clock latency, while the model folds the latency into their arcs.
-  The chip must time the resets from that bound in the functional SDC (8.51 ns
-  for ``rst_n`` and 20 ns for ``cfg_rst_n``), not from the arcs.
+The models are therefore exact for a chip that drives every input as the
+block's SDC does, with an ``sg13g2_buf_4`` beside the pin. The clock pin's
+slew shapes the block's first clock stage, which fixed arcs cannot follow.
+With FP6's database and the same driver on both sides, the slow model read
+the block this much better than flat timing:
 
-The chip must therefore either add the positive figures of the table as margin
-on the block's ports, group by group and corner by corner, or time the block
-flat from ``enza_vox.v`` and the SPEF of each corner, which is what sign-off
-did. As margin this is up to 0.25 ns of setup and 0.23 ns of hold on the
-inputs at slow (0.14 ns and 0.07 ns at fast), and up to 0.05 ns of hold and
-0.03 ns of setup on the outputs.
+================================= ===================
+driver                            worst optimism, slow
+================================= ===================
+``sg13g2_buf_1`` on every input   0.222 ns
+``sg13g2_buf_2`` on every input   0.092 ns
+``sg13g2_buf_8`` on every input   0.040 ns
+``sg13g2_buf_16`` on every input  0.043 ns
+``sg13g2_buf_16`` on the clocks   0.043 ns
+``sg13g2_buf_1`` on data inputs   0.089 ns
+================================= ===================
+
+A chip that drives the pins otherwise must change ``set_driving_cell`` in
+``flow/enza_vox.sdc`` and write the views again, or time the block flat from
+``enza_vox.v`` and the SPEF of each corner, as sign-off does. The clock pin
+slews that the models assume are, at FP6's ``clk`` pin, 0.431 ns rising and
+0.349 ns falling at slow, 0.257 and 0.195 ns at typical and 0.151 and
+0.122 ns at fast (``cfg_clk`` 0.086 and 0.072 ns at slow).
 
 Scan
 ----
@@ -616,22 +608,28 @@ FP6's release run of ``signoff`` found nothing open in the block: setup
 at worst, no electrical miss, and DRC, LVS, antennas and routing clean.
 ``signoff/pending`` is empty. What the chip must still allow for:
 
-- The Liberty models read the inputs up to 0.25 ns of setup and 0.23 ns of
-  hold optimistic at the slow corner against flat timing, and the resets'
-  bound optimistic too (FP3, Model accuracy). Keep that margin at the top,
-  or time the block flat.
+- Release 1.0's Liberty models read the inputs up to 0.25 ns of setup and
+  0.23 ns of hold optimistic at the slow corner against flat timing, and the
+  resets' bound optimistic too (Model accuracy). Take the models from a
+  build of release 1.1's scripts, keep that margin at the top, or time the
+  block flat.
+- The models of release 1.1's scripts are exact only for an
+  ``sg13g2_buf_4`` driving each input (Model accuracy).
 - The block's setup margin at the slow corner is 0.097 ns, on the update
   file's drain select and on bank 0's queue count (+0.098 ns), both
   between registers inside the block.
-- The DRC deck ran without the kit's extra rules, which ``signoff`` leaves
-  out of a release of over 10,000 cells, and density was not checked.
+- The release run of ``signoff`` left out the kit's extra DRC rules, which
+  it leaves out of a release of over 10,000 cells. A later run of its drc
+  check with the main and the extra rules (862 rules) found nothing on FP6's
+  GDS. Density was not checked.
 
 Limitations that no open item covers:
 
 - There is no memory test access (see SRAMs).
 - Scan covers shift only. No capture mode is constrained, and no test
   patterns or fault coverage exist.
-- The Liberty models cover the slow and fast corners in mode func only.
+- The Liberty models cover mode func only, at the slow, typical and fast
+  corners in release 1.1's scripts, and at slow and fast in release 1.0.
 - Equivalence of the final netlist was proven with ``scan_en`` at 0 only,
   and ten compare points of the sweep's drop sum rest on 20,000 random
   cycles.

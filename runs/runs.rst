@@ -68,6 +68,8 @@ D1    FP5's flow at another path, stage by stage   det. route n/a       n/a     
 Y1    synthesis with each ABC script, no wires     synthesis  n/a       n/a        n/a      not run    n/a   not read     d1_g11_g12_rebuild.rst
 G11   buffers beside drivers, reset tree           global rt. -0.153    n/a        +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
 G12   G11 with setup repaired after hold           global rt. +0.23     0          +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
+FP7   make signoff at e1c4af8, release bars        sign-off   +0.134    0          +0.050   0          1     1,278,738    fp7_fp8_rebuild.rst
+FP8   FP7 in a second clone on seven cores         sign-off   n/a       n/a        n/a      0          n/a   not read     fp7_fp8_rebuild.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -98,7 +100,7 @@ ECO and IR findings on FP2's data are in ``e2_eco_buffering.rst`` and
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``. ``routed.png`` is FP6's routed block, drawn
+with ``flow/layout_image.tcl``. ``routed.png`` is FP7's routed block, drawn
 by the same script with the routing layers.
 
 ``signoff.csv`` holds the main figures that sign-off's record check

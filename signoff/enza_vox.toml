@@ -78,6 +78,8 @@ names = ["det_data[54]"]
 reason = "the frame start bit is read in slot 0 only, and is reserved in slot 1"
 
 # DRC
-# The kit's extra rules run at a release too.
+# Runs without the release bars take the kit's extra rules as well. A release
+# of over 10,000 cells leaves them out whatever this says, so make signoff runs
+# drc once more beside the release run.
 [decks]
 extra_rules = true

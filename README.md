@@ -11,22 +11,26 @@ its height layer. The block is one flat IHP SG13G2 hard macro, timed at
 
 ![Routed layout](runs/routed.png)
 
-The picture is FP6's routed block (`runs/`): the eight SRAMs in two columns
+The picture is FP7's routed block (`runs/`): the eight SRAMs in two columns
 on the east side, banks 0 and 1 facing the upper channel, 6 and 7 the lower
 one and 2 to 5 the central band, the logic in the west region and the
 central band, Metal2 to Metal5 and the TopMetal1 straps of the grid.
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/enza_vox.toml --release`
-on FP6's final database gave **SIGNOFF PASS** with 30 checks passed (frozen,
-rebuilt, levels and faults do not apply to a flat block), and the project's
-own checks passed. `signoff/pending` is empty. Setup at the slow corner is
-met with +0.097 ns, hold with +0.046 ns, and DRC, LVS, antennas and routing
-are clean. The kit's extra DRC rules were not run (`signoff` leaves them out
-of a release of over 10,000 cells), and density was not checked, since fill
-is left to the chip. The record of the release runs is
+Release 1.0 (60ed676) is the signed-off release: `signoff run
+signoff/enza_vox.toml --release` on FP6's final database gave **SIGNOFF
+PASS** with 30 checks passed, and the project's own checks passed. Its
+figures are in the targets table below and its record is
 `runs/fp5_fp6_release_run.rst`.
+
+Release 1.1 is not signed off yet. Its flow, views and sign-off steps have
+landed (Release 1.1 below), and a clean `make signoff
+SIGNOFF_FLAGS=--release` of the flow's commit (FP7, e1c4af8) passed every
+check but `drc`, where the kit's deck found one Metal2 notch that the router
+had passed. The stage that routes that net again has landed after FP7 and
+has not yet run in a full build, and no clean release run of release 1.1
+has been made. `signoff/pending` is empty.
 
 RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, recorded in
@@ -36,6 +40,7 @@ own, after FP2's clock-slew miss on that gated tree.
 
 The block is flat, so the timing that `signoff` reports is the flat timing
 of the whole macro: there is no lower level whose views it would combine.
+The table gives release 1.0's figures, from FP6.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
@@ -60,6 +65,53 @@ of the whole macro: there is no lower level whose views it would combine.
 | coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP6, `signoff` coverage |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; the first release run in FP6 failed only the record check, on FP5's recorded setup slack | FP6 |
 
+## Release 1.1
+
+Release 1.1 corrects the hand-off of release 1.0. The RTL is unchanged.
+What has landed (records `runs/d1_g11_g12_rebuild.rst` and
+`runs/fp7_fp8_rebuild.rst`):
+
+- **A build that repeats.** A rebuild of release 1.0 at another path gave
+  another layout and 4.5 ps of setup at sign-off. The builds part at
+  `optimize_mirroring`, whose result in this OpenROAD changes with the
+  checkout's path (one cell mirrored more or less, D1). The flow no longer
+  calls it. FP7 and FP8, two clean builds of e1c4af8 at two paths, one
+  seeing eight cores and one seven, gave byte-identical databases at every
+  stage from synthesis to the final one, except the global route's, which
+  differs in 1,190 bytes with the same cells, places and route guides.
+- **The drain select closed in the flow.** The placer's buffers of the update
+  file and the banks move beside their driving gate instead of to the
+  middle of their loads, the core reset is an eight-way tree sized by level
+  (five levels of buf_4 to buf_16 where `repair_design` had made a chain of
+  nine, mostly buf_1), and setup is repaired once more after the hold
+  repair of the global-route stage. Global routing reads +0.22 ns (FP5
+  +0.011 ns), routing -0.090 ns before the ECO (FP5 -0.396 ns), and
+  sign-off +0.134 ns. The synthesis script stays: the other ABC script made
+  the update file's logic 0.47 ns slower (Y1).
+- **Liberty models that bound the block.** `write_timing_model` leaves the
+  OCV derates out of the check arcs, subtracts clock latency from the
+  resets' bounds, counts the output load twice and the input driver into
+  every arc. `flow/model_checks.tcl` times every check arc again with the
+  derates and takes the pin drive off the arcs, and a typical model was
+  added. On FP7 `make views-compare` passed at slow, typical and fast (worst
+  10 ps optimistic, 9 ps pessimistic; the old models were up to 2.825 ns
+  optimistic and fail the same check). It runs in `make signoff`. The models
+  hold for a chip that drives every input as the block's SDC does, with an
+  `sg13g2_buf_4` (integration notes, Model accuracy).
+- **The kit's full DRC deck.** On release 1.0's layout the main and the
+  extra rules (862) found nothing. `signoff` leaves the extra rules out of
+  any release of over 10,000 cells whatever `[decks] extra_rules` says, so
+  `make signoff` runs its drc check a second time beside the release run,
+  without the release bars.
+- **A routing fix stage.** FP7's one DRC marker (M2.b, a 5 nm jog on a
+  pin's via stack) is on a net that `flow/reroute.tcl` routes again after the
+  second ECO round.
+
+Still to do for the release: one clean `make signoff
+SIGNOFF_FLAGS=--release` of the release commit with the reroute stage, the
+integration notes' pin map and arc tables from that run's views, and this
+README's figures from it.
+
 ## Release 1.0
 
 Release 1.0 is commit 60ed676, the commit that its release `signoff` run
@@ -76,9 +128,9 @@ finishing stages, `make views`, the release `signoff` run and the project's
 checks. Its first release run failed only the record check, since
 `runs/signoff.csv` still held FP5's setup slack; the figures were recorded
 from FP6's database and `signoff run signoff/enza_vox.toml --release` was
-run again on the same database. A clean clone of the release commit has not
-been rebuilt end to end; at eight threads the flow repeated FP3's figures to
-the last digit in FP5, up to the ECO.
+run again on the same database. A clean rebuild of the release commit at
+another path gave another layout, with 4.5 ps of setup at sign-off
+(Release 1.1).
 
 It contains the RTL, the testbench and reference model, the constraints of
 both modes, the flow that builds the GDS and the hand-off views (`make
@@ -92,11 +144,12 @@ It leaves open:
   the kit's extra DRC rules, which the release run leaves out;
 - the Liberty models, which read the inputs up to 0.253 ns of setup and
   0.237 ns of hold optimistic at the slow corner against flat timing
-  (`make views-compare` on FP6, integration notes, Model accuracy);
+  (`make views-compare` on FP6); release 1.1's scripts correct them;
 - capture-mode test, test patterns and memory test access, which the block
   does not have;
 - the two mutant survivors below;
-- a clean rebuild of the release commit end to end.
+- a layout that repeats: the flow's result changed with the checkout's
+  path.
 
 ## Verification
 
@@ -142,22 +195,30 @@ the ECO stage (`make eco`, two rounds, each on the extraction at sign-off's
 capacitance factor of each corner: scan port buffers, clock pin buffers,
 setup by sizing, buffers for weak drivers, slew and load repair and setup
 by buffering, hold, then routing of the touched nets; the second round
-starts from the first one's routed database), fill and GDS, the hand-off
-views (`make views`), the whole `signoff` run (every check, both modes,
-every corner) and the project's own checks. `make signoff
+starts from the first one's routed database; then the nets that
+`flow/reroute.tcl` lists are routed again), fill and GDS, the hand-off views
+(`make views`) and their comparison with flat timing (`make
+views-compare`), the whole `signoff` run (every check, both modes, every
+corner), beside it a second `signoff` run of the drc check alone without the
+release bars, and the project's own checks. `make signoff
 SIGNOFF_FLAGS=--release` runs `signoff` with the release bars. On eight
-threads the flow took 2 h 46 min to the GDS with one ECO round (FP5), the
-second round 64 minutes (FP6), the views four minutes, the release `signoff`
-run about 20 minutes and the own checks about 15. The release run leaves out
-the kit's extra DRC rules for a block of over 10,000 cells, and no density
-check is made. The views are written to `build/views/` and are not
-committed: GDS, LEF, the scan-inserted netlist, SPEF (nominal and at the
-slow and fast corners' factors), the SDC of each mode, and Liberty models
-for the slow and the fast corner, each written in a session of its own with
-one corner loaded, from the functional SDC without `set_driving_cell`.
-`make views-compare` times the Liberty models against flat timing of the
-block at the same corner; the integration notes (Model accuracy) give the
-differences.
+threads FP7 took 1 h 43 min to the GDS, 8 minutes for the views and their
+comparison, 14 for the release run and 5 for the own checks. The drc run
+with the kit's extra rules took 99 minutes on release 1.0's layout, so it
+sets the length of `make signoff`. No density check is made.
+
+The views are written to `build/views/` and are not committed: GDS, LEF,
+the scan-inserted netlist, SPEF (nominal and at the slow and fast corners'
+factors), the SDC of each mode, and Liberty models for the slow, typical and
+fast corners, each written in a session of its own with one corner loaded.
+`make views-compare` times each model in a wrapper against flat timing of
+the block at the same corner and fails on a port that the model reads more
+than 20 ps better or 0.1 ns worse than flat timing.
+
+`signoff` 1.6d leaves the kit's extra DRC rules out of a release of over
+10,000 cells even with `[decks] extra_rules = true` (its drc note says so).
+This is why `make signoff` runs the drc check a second time without the
+release bars; no pending row stands for it, since no check fails.
 
 `runs/signoff.csv` holds the figures that sign-off's record check compares
 against, written by `signoff run ... --record`.
@@ -197,10 +258,10 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make final` includes the ECO's two rounds |
 | `make place-report`, `make cts-report`, `make grt-report`, `make route-report` | timing by unit at each stage and the pictures in `runs/`; `make grt-report` also lists the update file's nets that global routing detours |
 | `make views` | the hand-off views from the routed database, with their check |
-| `make views-compare` | the Liberty models against flat timing at the same corner |
+| `make views-compare` | the Liberty models at slow, typical and fast against flat timing at the same corner; fails on a port 20 ps optimistic or 0.1 ns pessimistic |
 | `make ir-report` | the flow's own static IR analysis on the final database, fed along the TopMetal1 pin straps |
 | `make checks CHECK_ODB=... CHECK_STAGE=route` | the project's own checks on a database |
-| `make signoff` | the flow to GDS, the views, the whole `signoff` run and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | the flow to GDS, the views and their comparison, the whole `signoff` run with a second drc run beside it, and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 
 `NUM_CORES` sets the thread count (8 by default). `build/` is where every
 tool writes. It may be a link to a larger disk.
