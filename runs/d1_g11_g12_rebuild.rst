@@ -57,8 +57,9 @@ Y1: the synthesis script
 
 ``ABC_AREA = 1`` selects the flow's ``abc_area.script``, whose ``map`` maps
 for least delay before it recovers area and sizes, and the other script maps
-to six-input LUTs first. Both netlists were timed without wires at the slow
-corner (eight threads for the first, one for the second):
+to six-input LUTs first. Both were synthesized on one thread, which gave
+the first 72,088 cells where FP5's eight threads gave 72,080, and timed
+without wires at the slow corner:
 
 ================ ========== ============== ==================================
 script           cells      area (um2)     update file, worst slack (no wires)

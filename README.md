@@ -78,7 +78,10 @@ What has landed (records `runs/d1_g11_g12_rebuild.rst` and
   calls it. FP7 and FP8, two clean builds of e1c4af8 at two paths, one
   seeing eight cores and one seven, gave byte-identical databases at every
   stage from synthesis to the final one, except the global route's, which
-  differs in 1,190 bytes with the same cells, places and route guides.
+  differs in 1,190 bytes with the same cells, places and route guides. The
+  thread count is part of the build: synthesis on one thread (Y1) gave 72,088
+  cells where eight gave 72,080, so release figures are made with
+  `NUM_CORES=8`.
 - **The drain select closed in the flow.** The placer's buffers of the update
   file and the banks move beside their driving gate instead of to the
   middle of their loads, the core reset is an eight-way tree sized by level
