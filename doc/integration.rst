@@ -19,6 +19,7 @@ that come from sign-off (power, IR drop, slack, shift slack, DRC, LVS,
 electrical and clock checks) and the clock arrivals are FP6's. The Liberty
 arcs and their accuracy are FP7's, a clean build of release 1.1's flow
 (README, Release 1.1), whose views are written the way this note describes.
+FP7's LEF has FP6's size and the same 257 pins, shape for shape.
 Release 1.0's own views were written the old way and read the block better
 than it is (Model accuracy).
 
@@ -27,8 +28,8 @@ Views
 
 ``make views`` writes the hand-off views from the final routed database. They
 are build products and are not kept in the repository, so the chip takes them
-from a build of the commit it integrates. The figures in this note were read
-from FP3's views.
+from a build of the commit it integrates. The outline, pins and supplies in
+this note were read from FP3's views, and the Liberty figures from FP7's.
 
 ======================== ==================================================================
 view                     content
