@@ -68,6 +68,8 @@ D1    FP5's flow at another path, stage by stage   det. route n/a       n/a     
 Y1    synthesis with each ABC script, no wires     synthesis  n/a       n/a        n/a      not run    n/a   not read     d1_g11_g12_rebuild.rst
 G11   buffers beside drivers, reset tree           global rt. -0.153    n/a        +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
 G12   G11 with setup repaired after hold           global rt. +0.23     0          +0.05    0          n/a   not read     d1_g11_g12_rebuild.rst
+V1    models re-timed with derates, typical added  views      n/a       n/a        n/a      n/a        n/a   n/a          v1_v2_liberty_models.rst
+V2    V1 with the pin drive taken off the arcs     views      n/a       n/a        n/a      n/a        n/a   n/a          v1_v2_liberty_models.rst
 FP7   make signoff at e1c4af8, release bars        sign-off   +0.134    0          +0.050   0          1     1,278,738    fp7_fp8_rebuild.rst
 FP8   FP7 in a second clone on seven cores         sign-off   n/a       n/a        n/a      0          n/a   not read     fp7_fp8_rebuild.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
