@@ -183,6 +183,13 @@ acknowledge stuck high.
 Both resets are asserted asynchronously and released through
 ``vox_reset_sync`` in their own domain. In scan (``test_mode`` = 1) the
 synchronizers are bypassed so that the reset pins control the flops directly.
+The core reset reaches its 8,165 flop pins through a tree of eight-way
+clusters built by location after global placement (``flow/reset_tree.tcl``):
+1,021 ``sg13g2_buf_4`` at the flops, 128 ``sg13g2_buf_8``, 18
+``sg13g2_buf_16`` and a root ``sg13g2_buf_16`` beside the synchronizer's
+output mux. In FP7 every recovery check passed with at least +0.765 ns at the
+slow corner, and that worst one is the ``rst_n`` pin's own bound to the
+synchronizer.
 
 Clock gates (``vox_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop the geometry sets, the threshold table, the lanes when idle

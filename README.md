@@ -258,7 +258,7 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, the four-state run, and the flow through global placement with its checks and sign-off's early run |
 | `make model` | runs the Murphi models (outside CI, about four and a half minutes) |
 | `make bench` | the testbench through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make final` includes the ECO's two rounds |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make final` includes the ECO's two rounds and the nets routed again after them |
 | `make place-report`, `make cts-report`, `make grt-report`, `make route-report` | timing by unit at each stage and the pictures in `runs/`; `make grt-report` also lists the update file's nets that global routing detours |
 | `make views` | the hand-off views from the routed database, with their check |
 | `make views-compare` | the Liberty models at slow, typical and fast against flat timing at the same corner; fails on a port 20 ps optimistic or 0.1 ns pessimistic |
