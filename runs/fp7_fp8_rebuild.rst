@@ -102,3 +102,10 @@ configuration sets ``[decks] extra_rules = true``: ``signoff`` 1.6d leaves
 them out of any release of over 10,000 cells. ``make signoff`` now runs the
 drc check a second time beside the release run, without the release bars,
 which runs the main and the extra rules.
+
+The drc check with the main and the extra rules was then started on FP8's
+rerouted layout (``signoff run --only drc``, ``[decks] extra_rules =
+true``). When the records were closed, after 1 h 42 min, the main deck and
+five of the six parts of the extra rules had finished with no marker, and
+the sixth (``extra4``) was still running; that run is not a pass, and the
+release run must repeat it.
