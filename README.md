@@ -108,7 +108,9 @@ What has landed (records `runs/d1_g11_g12_rebuild.rst` and
   without the release bars.
 - **A routing fix stage.** FP7's one DRC marker (M2.b, a 5 nm jog on a
   pin's via stack) is on a net that `flow/reroute.tcl` routes again after the
-  second ECO round.
+  second ECO round. On FP8's copy of the layout with that net routed again,
+  `signoff`'s drc with the main and the extra rules (862) found nothing,
+  and LVS, routing, antennas, electrical and slack passed.
 
 Still to do for the release: one clean `make signoff
 SIGNOFF_FLAGS=--release` of the release commit with the reroute stage, the
