@@ -10,7 +10,7 @@ VIEWS_RUN := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VI
 	openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_CHECK := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" sta -no_init -no_splash -exit flow/views_check.tcl
 
-.PHONY: views views-check views-compare
+.PHONY: views views-check views-compare views-figures
 
 # GDS, LEF, netlist, SPEF and the SDC of each mode, then a Liberty model for
 # each corner, each from a session of its own. The models are written from the
@@ -58,3 +58,14 @@ views-compare:
 		|| status=1; \
 	done; \
 	exit $$status
+
+# The figures of the integration notes from the views and the final DEF of
+# the same build: the clock pins' slews in flat timing at each corner, then
+# the outline, pins, straps, Liberty arcs and model accuracy, into
+# $(VIEWS_DIR)/figures.txt. Needs make views and make views-compare first.
+views-figures:
+	@test -s $(VIEWS_ODB) || { echo "views-figures: no database $(VIEWS_ODB)"; exit 1; }
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner $(VIEWS_RUN) flow/views_clock_slews.tcl || exit 1; \
+	done
+	python3 flow/views_figures.py $(VIEWS_DIR) $(dir $(VIEWS_ODB))6_final.def $(VIEWS_DIR)/figures.txt

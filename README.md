@@ -264,6 +264,7 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make place-report`, `make cts-report`, `make grt-report`, `make route-report` | timing by unit at each stage and the pictures in `runs/`; `make grt-report` also lists the update file's nets that global routing detours |
 | `make views` | the hand-off views from the routed database, with their check |
 | `make views-compare` | the Liberty models at slow, typical and fast against flat timing at the same corner; fails on a port 20 ps optimistic or 0.1 ns pessimistic |
+| `make views-figures` | the figures of the integration notes from the views and the final DEF: outline, pin map, supply straps, Liberty arcs, pin loads, clock-tree paths, clock pin slews in flat timing and model accuracy, into `build/views/figures.txt`; after `make views` and `make views-compare` |
 | `make ir-report` | the flow's own static IR analysis on the final database, fed along the TopMetal1 pin straps |
 | `make checks CHECK_ODB=... CHECK_STAGE=route` | the project's own checks on a database |
 | `make signoff` | the flow to GDS, the views and their comparison, the whole `signoff` run with a second drc run beside it, and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
