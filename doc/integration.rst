@@ -9,27 +9,32 @@ Liberty models. What the ports do is given in the interface note (Enza-VOX
 interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
-Release 1.0 is signed off: FP6's release run of ``signoff`` gave SIGNOFF
-PASS (README, Release 1.0). Every figure in this note names the run that
-gave it. The outline, pins and supplies, the clock gates and the scan chain
-lengths come from FP3, read from its views and its final database. FP6 has
-the same outline, pins, grid, clock trees and scan chains: after FP3 only the
-ECO changed, and only on data paths (run records, FP5 and FP6). The figures
-that come from sign-off (power, IR drop, slack, shift slack, DRC, LVS,
-electrical and clock checks) and the clock arrivals are FP6's. The Liberty
-arcs and their accuracy are FP7's, a clean build of release 1.1's flow
-(README, Release 1.1), whose views are written the way this note describes.
-FP7's LEF has FP6's size and the same 257 pins, shape for shape.
-Release 1.0's own views were written the old way and read the block better
-than it is (Model accuracy).
+Release 1.1 is signed off: FP11, one ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of its commit, built the block to GDS, wrote these
+views and gave SIGNOFF PASS (README, Release 1.1). Every figure in this note
+names the run that gave it, and all of them come from FP11: the outline, pins
+and supplies from its LEF and final DEF, the Liberty arcs, pin loads, clock
+pin slews and model accuracy from its views (``make views-figures`` on
+them, kept as ``runs/fp11_views_figures.txt``), the clock arrivals and scan
+chains from its own checks and flow log, and power, IR drop, slack, shift
+slack, DRC, LVS, electrical and clock checks from its ``signoff`` run.
+FP11's final database is byte for byte the one of FP9, an earlier build of
+the same flow on another machine, and ``make views-figures`` gave the same
+report on both runs' views but for the line that names their folder. The
+driver table under Model accuracy comes from runs of the compare on FP9's
+database and slow model with other driving cells. Only the figures of
+release 1.0's models name FP6, whose views were written the old way and read
+the block better than it is (Model accuracy). FP9's LEF was byte for byte
+the one of FP7, whose pins had release 1.0's places, shape for shape.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final routed database. They
 are build products and are not kept in the repository, so the chip takes them
-from a build of the commit it integrates. The outline, pins and supplies in
-this note were read from FP3's views, and the Liberty figures from FP7's.
+from a build of the commit it integrates. A clean build of the release commit
+repeats FP11's databases (README, Release 1.1), so its views carry this
+note's figures.
 
 ======================== ==================================================================
 view                     content
@@ -58,7 +63,7 @@ Outline
 -------
 
 The outline was fixed at the RTL freeze and sign-off holds the die area to it.
-The values below are read from FP3's LEF and database.
+The values below are read from FP11's LEF and final DEF.
 
 ========================== =====================================================
 item                       value
@@ -66,7 +71,9 @@ item                       value
 die                        2,434.56 x 1,746.36 um (4.25 mm2), origin lower left
 core                       2,414.40 x 1,723.68 um, from (10.08, 11.34)
 grid                       sites of 0.48 um and rows of 3.78 um, 5,072 sites by
-                           462 rows over the die, 456 rows of 5,030 sites in the core
+                           462 rows over the die; 456 rows in the core, 188 of
+                           them whole (5,030 sites) and 268 cut by the SRAM
+                           columns into pieces of 1,694 and 312 sites
 LEF class                  ``BLOCK``
 supply                     VDD and VSS only, 1.2 V nominal
 ========================== =====================================================
@@ -82,7 +89,7 @@ Signal pins are 0.20 x 0.72 um shapes at the die edge, on Metal3 on the west
 and east edges and on Metal2 on the south and north edges. Within a group the
 pins follow the order given, bit 0 first, from south to north on the vertical
 edges and from west to east on the horizontal ones. Positions are pin centres
-along the edge, read from FP3's LEF.
+along the edge, read from FP11's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +149,19 @@ along the edge, read from FP3's LEF.
 
 The register and geometry groups continue one another at the same pitch. Pin
 sites come from the floorplan generator, which derives them from the fixed
-outline and the SRAM size. In FP3's LEF the south register and geometry groups
-and the north scan group lie one site (0.48 um) further east than in FP2's,
-while the west and east groups, ``rst_n`` and ``clk`` have not moved. The chip
-must therefore take the sites from the LEF of the pass it integrates.
+outline and the SRAM size. They have moved between passes before (the south
+register and geometry groups and the north scan group by one site between
+two passes of release 1.0), so the chip must take the sites from the LEF of
+the release it integrates.
 
-FP3's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
-every other signal pin as ``USE SIGNAL``. FP2's LEF had declared both clocks
-as signal pins. Both are clocks in the Liberty models as well, which is what
-the chip's timing reads.
+FP11's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
+the other 253 signal pins as ``USE SIGNAL``. Both clocks are clocks in the
+Liberty models as well, which is what the chip's timing reads.
 
-Since FP2 the SRAMs of banks 2 and 3 are R0 and those of banks 4 and 5 are
-MX, so that their pins face the central band (run records W1 and R6), and
-FP3's database has them so. The outline and the pin edges are unchanged.
+The SRAMs, whose pins are all on one long edge, are placed unmirrored (N)
+in banks 0 to 3 and mirrored about the horizontal axis (FS) in banks 4 to 7
+(FP11's final DEF): banks 0 and 1 face the upper channel, 2 to 5 the central
+band and 6 and 7 the lower channel.
 
 Supplies
 --------
@@ -163,7 +170,7 @@ The block's grid has Metal1 rails under the rows, Metal5 straps across the
 SRAMs' Metal4 supply bars, and TopMetal1 straps up the whole core. The
 TopMetal1 straps are the supply pins. The SRAMs' periphery and array supplies
 (``VDD!``, ``VDDARRAY!``) both join VDD inside the block, so the chip sees one
-rail pair. The straps below are read from FP3's LEF.
+rail pair. The straps below are read from FP11's LEF.
 
 ========== ========== ============ ============ ====================== =======
 rail       layer      width (um)   pitch (um)   first and last centre  count
@@ -198,14 +205,14 @@ each strap between two TopMetal2 crossings comes on top of it.
 ====================================== ================ ===================
 item                                   value            source
 ====================================== ================ ===================
-power, typical corner (1.20 V, 25 C)   67.6 mW          FP6, ``signoff`` power
-worst static drop, either rail         2.0 mV (0.17%)   FP6, ``signoff`` ir
+power, typical corner (1.20 V, 25 C)   66.9 mW          FP11, ``signoff`` power
+worst static drop, either rail         1.52 mV (0.13%)  FP11, ``signoff`` ir
 block limit on each rail               3% (36 mV)       specification
 ====================================== ================ ===================
 
 The power figure takes its activity from the testbench's workload on the
 final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 56 mA on
-each rail, or about 1.8 mA a strap. If the chip holds the same 3% from its
+each rail, or about 1.7 mA a strap. If the chip holds the same 3% from its
 supply pads to the block's cells, about 34 mV of it is left for the chip's
 grid. Current density in the block's grid was not judged.
 
@@ -244,38 +251,48 @@ is what the Liberty models give as the clock-tree path of each clock pin.
      - fast
      - run
    * - clk, mean arrival at its 8,135 registers
-     - 2.90
-     - 1.29
-     - FP6, ``make clock-skew``
+     - 2.79
+     - 1.24
+     - FP11, ``make clock-skew``
    * - clk, earliest to latest register
-     - 2.48 to 3.24
-     - 1.14 to 1.49
-     - FP6, ``make clock-skew``
+     - 2.30 to 3.13
+     - 1.02 to 1.44
+     - FP11, ``make clock-skew``
    * - clk, its 166 port registers from the mean
-     - -0.15 to +0.22
-     - -0.07 to +0.12
-     - FP6, ``make clock-skew``
+     - -0.09 to +0.18
+     - -0.05 to +0.11
+     - FP11, ``make clock-skew``
    * - clk, SRAM clock pins
-     - 2.64 to 3.29
-     - 1.22 to 1.48
-     - FP6, ``make clock-skew``
+     - 2.45 to 3.06
+     - 1.09 to 1.32
+     - FP11, ``make clock-skew``
    * - clk, Liberty clock-tree path (min to max)
-     - 2.14 to 3.07
-     - 1.05 to 1.44
-     - FP3 views
+     - 2.02 to 2.94
+     - 0.92 to 1.39
+     - FP11 views
    * - cfg_clk, Liberty clock-tree path (min to max)
-     - 0.36 to 0.39
-     - 0.16 to 0.18
-     - FP3 views
+     - 0.41 to 0.43
+     - 0.17 to 0.19
+     - FP11 views
 
 The arrivals are taken on the flow's extraction of the routed block at
 sign-off's capacitance factor for each corner. The latest SRAM clock pins are
-bank 4's, 0.40 ns after the mean at the slow corner. The insertion delay grew
-from 2.61 ns after the clock tree (C5) to 2.82 ns on FP2's routed block,
-2.88 ns on FP3's and 2.90 ns on FP6's at the slow corner, so a chip that balances against an early
-abstract must expect it to move. No figure was taken at the typical corner.
-Clock gates (78 of them in FP3, test enable from ``scan_en``) stop parts of
-the core tree when idle, and the SRAM clocks are never gated.
+bank 4's, 0.26 ns after the mean at the slow corner. The mean insertion delay
+at the slow corner was 2.61 ns after the clock tree (C5), 2.82 to 2.90 ns on
+the routed blocks of release 1.0 and 2.79 ns in FP11, so a chip that balances
+against an early abstract must expect it to move. The typical model's
+clock-tree path is 1.32 to 1.96 ns; no register arrival was taken at the
+typical corner. The 78 clock gates (``sg13g2_slgcp_1`` in FP11's netlist,
+test enable from ``scan_en``) stop parts of the core tree when idle, and the
+SRAM clocks are never gated.
+
+The slew at the registers' clock pins is at most 81.4 ps (FP11, ``signoff``
+clocks, which counts the 8,198 register sinks). The SRAMs' clock pins are
+not among those sinks: on the flow's extraction at slow, bank 3's ``A_CLK``
+and ``B_CLK`` read 0.161 ns, where one ``sg13g2_buf_16`` drives them and
+bank 1's ``A_CLK`` over 0.157 pF of wire (``make clock-skew``), inside the
+macro's own limit of 0.595 ns (``signoff`` electrical) but over the 150 ps
+that the block holds its registers' clock pins to.
 
 Resets
 ------
@@ -363,7 +380,7 @@ closed with an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
      - 10.0
 
 The Liberty models give the same ports as arcs from the clock pin. The table
-holds the worst value of each group, read from every arc of FP7's
+holds the worst value of each group, read from every arc of FP11's
 ``enza_vox_slow.lib``, ``enza_vox_typ.lib`` and ``enza_vox_fast.lib``.
 Clock-to-output is taken at 15 fF. A negative setup means the data may
 arrive after the clock edge at the pin, because the block's registers are
@@ -388,7 +405,7 @@ delay and recovery check (Resets in the chip's constraints, below).
      - clock to output
      - 3.847 to 3.937
      - 2.416 to 2.478
-     - 1.651 to 1.678
+     - 1.651 to 1.679
    * - ``geo_valid``, ``geo_data``
      - setup, hold
      - -0.822, 1.866
@@ -402,11 +419,11 @@ delay and recovery check (Resets in the chip's constraints, below).
    * - ``vox_ready``
      - setup, hold
      - 0.958, 1.838
-     - 0.460, 1.212
+     - 0.460, 1.213
      - 0.165, 0.890
    * - ``vox_valid``, ``vox_data``
      - clock to output
-     - 3.028 to 3.587
+     - 3.029 to 3.587
      - 1.940 to 2.262
      - 1.354 to 1.542
    * - ``cfg_req``
@@ -437,8 +454,9 @@ delay and recovery check (Resets in the chip's constraints, below).
 
 Notes on the models:
 
-- Input pins load 0.043 pF or less at slow, except ``clk`` (0.27 pF),
-  ``test_mode`` (0.29 pF), ``scan_en`` (0.14 pF) and ``rst_n`` (0.057 pF).
+- Input pins load 0.043 pF or less at slow, except ``test_mode``
+  (0.290 pF), ``clk`` (0.242 pF), ``scan_en`` (0.142 pF) and ``rst_n``
+  (0.057 pF).
 - ``cfg_wdata[31:16]``, ``geo_data[31:24]`` and ``det_data[54]`` are not
   read and have no arcs (Enza-VOX interface, Detection beat, Geometry packet
   and Register port).
@@ -475,7 +493,7 @@ at the same corner, with the block on the flow's extraction at sign-off's
 capacitance factor and the SDC's driving cells on both sides. Both sides
 count the port delays from the clock edge at the pin. It fails on any port
 whose model slack is more than 20 ps better or 0.1 ns worse than the flat
-slack. On FP7 it passed at every corner:
+slack. In FP11 it passed at every corner:
 
 ========== ================================ ================================
 corner     most optimistic (model - flat)   most pessimistic
@@ -485,8 +503,8 @@ typical    +0.009 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
 fast       +0.010 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
 ========== ================================ ================================
 
-The 10 ps on ``scan_out[6]`` comes from its 0.23 pF port net, which the
-clock-to-output table takes as a lumped load. Release 1.0's models, written
+The 10 ps on ``scan_out[6]`` comes from its long port net (the model gives
+the pin 0.261 pF), which the clock-to-output table takes as a lumped load. Release 1.0's models, written
 straight from ``write_timing_model``, were up to 0.253 ns of setup and
 0.237 ns of hold optimistic on the inputs at slow and 2.825 ns on the
 ``rst_n`` bound (FP6), and the same check fails on them (26 items at slow).
@@ -509,26 +527,32 @@ The causes, each corrected in the way the models are now written:
 The models are therefore exact for a chip that drives every input as the
 block's SDC does, with an ``sg13g2_buf_4`` beside the pin. The clock pin's
 slew shapes the block's first clock stage, which fixed arcs cannot follow.
-With FP6's database and the same driver on both sides, the slow model read
-the block this much better than flat timing:
+With FP9's database (the same as FP11's) and slow model, and another driver on both sides, the
+model read the block this much better than flat timing (the larger of
+setup and hold):
 
 ================================= ===================
 driver                            worst optimism, slow
 ================================= ===================
-``sg13g2_buf_1`` on every input   0.222 ns
-``sg13g2_buf_2`` on every input   0.092 ns
-``sg13g2_buf_8`` on every input   0.040 ns
-``sg13g2_buf_16`` on every input  0.043 ns
-``sg13g2_buf_16`` on the clocks   0.043 ns
-``sg13g2_buf_1`` on data inputs   0.089 ns
+``sg13g2_buf_1`` on every input   0.218 ns
+``sg13g2_buf_2`` on every input   0.093 ns
+``sg13g2_buf_8`` on every input   0.045 ns
+``sg13g2_buf_16`` on every input  0.050 ns
+``sg13g2_buf_16`` on the clocks   0.050 ns
+``sg13g2_buf_1`` on data inputs   0.086 ns
 ================================= ===================
 
 A chip that drives the pins otherwise must change ``set_driving_cell`` in
 ``flow/enza_vox.sdc`` and write the views again, or time the block flat from
 ``enza_vox.v`` and the SPEF of each corner, as sign-off does. The clock pin
-slews that the models assume are, at FP6's ``clk`` pin, 0.431 ns rising and
-0.349 ns falling at slow, 0.257 and 0.195 ns at typical and 0.151 and
-0.122 ns at fast (``cfg_clk`` 0.086 and 0.072 ns at slow).
+slews that the models assume are, at FP11's pins in flat timing:
+
+=========== ====================== ====================== ======================
+pin         slow (rise, fall)      typical                fast
+=========== ====================== ====================== ======================
+``clk``     0.391, 0.323 ns        0.224, 0.172 ns        0.121, 0.094 ns
+``cfg_clk`` 0.088, 0.073 ns        0.055, 0.045 ns        0.036, 0.029 ns
+=========== ====================== ====================== ======================
 
 Scan
 ----
@@ -541,24 +565,24 @@ data between ``scan_in[k]`` and ``scan_out[k]``.
 ============ ========= ====================== ===========================
 chain        clock     flops                  run
 ============ ========= ====================== ===========================
-0 to 5       clk       1,162 each             FP3, global placement log
-6            clk       1,163                  FP3, global placement log
-7            cfg_clk   63                     FP3, global placement log
-all          both      8,198                  FP3, global placement log
+0 to 5       clk       1,162 each             FP11, global placement log
+6            clk       1,163                  FP11, global placement log
+7            cfg_clk   63                     FP11, global placement log
+all          both      8,198                  FP11, global placement log
 ============ ========= ====================== ===========================
 
-The lengths are those that the stitching reported in FP3's global placement,
-and they are the same as FP2's. FP3's final netlist holds the same 8,198 scan
-flops.
+The lengths are those that the stitching reported in FP11's global placement,
+and the same as in every pass of release 1.0. The project's scan shift check
+found the same lengths and 8,198 scan flops in FP11's final netlist.
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns
 (25 MHz), so a full load takes 1,163 edges, or 46.5 us. The tester holds
 ``rst_n`` and ``cfg_rst_n`` high and steady through shift, since
 ``test_mode`` routes them to the flops directly. The phase between the two
 clocks is free. In the shift SDC every port has 10 ns outside the block, in
-and out, against its chain's clock. In FP6 shift met setup at every corner
-with +20.27 ns at worst (slow) and hold with +0.046 ns at worst (fast), as
-``signoff`` slack reads it. A simulation of FP6's final netlist moved a
+and out, against its chain's clock. In FP11 shift met setup at every corner
+with +23.91 ns at worst (slow) and hold with +0.050 ns at worst (fast), as
+``signoff`` slack reads it. A simulation of FP11's final netlist moved a
 pattern through each chain in exactly its length (``make scan-shift``).
 
 In functional use the chip ties ``scan_en`` and ``test_mode`` low. ``scan_in``
@@ -599,30 +623,32 @@ against the block's own shapes.
 The LEF carries no antenna data. The chip's router cannot see the gate area
 behind the block's inputs or the diffusion of its outputs, so the chip's
 antenna check must run on the merged GDS. Every switching port has its own
-buffer inside the block (FP6, ``signoff`` electrical).
+buffer inside the block (FP11, ``signoff`` electrical).
 
 Open items and limitations
 --------------------------
 
-FP6's release run of ``signoff`` found nothing open in the block: setup
-+0.097 ns at the slow corner, hold +0.046 ns at worst, clock pin slew 89.6 ps
-at worst, no electrical miss, and DRC, LVS, antennas and routing clean.
+FP11's release run of ``signoff`` found nothing open in the block: setup
++0.134 ns at the slow corner, hold +0.050 ns at worst (fast), clock pin slew
+81.4 ps at worst at the registers, no electrical miss, and DRC (the main rules of the kit's deck), LVS,
+antennas and routing clean. The run of the kit's extra DRC rules on FP11's
+layout beside it is given in the README (Release 1.1).
 ``signoff/pending`` is empty. What the chip must still allow for:
 
+- The models are exact only for an ``sg13g2_buf_4`` driving each input, and
+  read the block up to 0.218 ns better with ``sg13g2_buf_1`` drivers (Model
+  accuracy).
 - Release 1.0's Liberty models read the inputs up to 0.25 ns of setup and
-  0.23 ns of hold optimistic at the slow corner against flat timing, and the
-  resets' bound optimistic too (Model accuracy). Take the models from a
-  build of release 1.1's scripts, keep that margin at the top, or time the
-  block flat.
-- The models of release 1.1's scripts are exact only for an
-  ``sg13g2_buf_4`` driving each input (Model accuracy).
-- The block's setup margin at the slow corner is 0.097 ns, on the update
-  file's drain select and on bank 0's queue count (+0.098 ns), both
+  0.24 ns of hold optimistic at the slow corner against flat timing, and the
+  resets' bound optimistic too (Model accuracy). A chip that integrated
+  release 1.0 must take release 1.1's views.
+- The block's setup margin at the slow corner is 0.134 ns, on the update
+  file's drain select (``fire_bank[10]`` from ``gen_drain[0].chosen[8]``),
+  then +0.182 ns from lane 1's key into the update file's entries, all
   between registers inside the block.
-- The release run of ``signoff`` left out the kit's extra DRC rules, which
-  it leaves out of a release of over 10,000 cells. A later run of its drc
-  check with the main and the extra rules (862 rules) found nothing on FP6's
-  GDS. Density was not checked.
+- Two SRAM clock pins read 0.161 ns of slew at slow on the flow's
+  extraction, over the 150 ps of the registers' clock pins and inside the
+  macro's limit (Clocks).
 
 Limitations that no open item covers:
 
@@ -630,7 +656,7 @@ Limitations that no open item covers:
 - Scan covers shift only. No capture mode is constrained, and no test
   patterns or fault coverage exist.
 - The Liberty models cover mode func only, at the slow, typical and fast
-  corners in release 1.1's scripts, and at slow and fast in release 1.0.
+  corners (release 1.0 had slow and fast only).
 - Equivalence of the final netlist was proven with ``scan_en`` at 0 only,
   and ten compare points of the sweep's drop sum rest on 20,000 random
   cycles.

@@ -187,7 +187,7 @@ The core reset reaches its 8,165 flop pins through a tree of eight-way
 clusters built by location after global placement (``flow/reset_tree.tcl``):
 1,021 ``sg13g2_buf_4`` at the flops, 128 ``sg13g2_buf_8``, 18
 ``sg13g2_buf_16`` and a root ``sg13g2_buf_16`` beside the synchronizer's
-output mux. In FP7 every recovery check passed with at least +0.765 ns at the
+output mux. In FP11, as in FP9 and FP7, every recovery check passed with at least +0.765 ns at the
 slow corner, and that worst one is the ``rst_n`` pin's own bound to the
 synchronizer.
 

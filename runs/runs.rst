@@ -72,6 +72,10 @@ V1    models re-timed with derates, typical added  views      n/a       n/a     
 V2    V1 with the pin drive taken off the arcs     views      n/a       n/a        n/a      n/a        n/a   n/a          v1_v2_liberty_models.rst
 FP7   make signoff at e1c4af8, release bars        sign-off   +0.134    0          +0.050   0          1     1,278,738    fp7_fp8_rebuild.rst
 FP8   FP7 in a second clone on seven cores         sign-off   n/a       n/a        n/a      0          n/a   not read     fp7_fp8_rebuild.rst
+FP9   make signoff at 7bfc436, release bars         sign-off   +0.134    0          +0.050   0          0     1,278,738    fp9_fp10_release_run.rst
+FP10  FP9 in a second clone on seven cores         sign-off   +0.134    0          +0.050   0          n/a   1,278,738    fp9_fp10_release_run.rst
+FP11  release 1.1: make signoff at 0fd5348         sign-off   +0.134    0          +0.050   0          0     1,278,738    fp11_fp12_release_run.rst
+FP12  FP11 in a second clone on seven cores        sign-off   +0.134    0          +0.050   0          0     1,278,738    fp11_fp12_release_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -102,8 +106,9 @@ ECO and IR findings on FP2's data are in ``e2_eco_buffering.rst`` and
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``. ``routed.png`` is FP7's routed block, drawn
-by the same script with the routing layers.
+with ``flow/layout_image.tcl``. ``routed.png`` is drawn from FP9's final database (FP11's, byte for
+byte) by the same script with the routing layers. ``fp11_views_figures.txt`` is the
+report of ``make views-figures`` (``flow/views_figures.py``) on FP11's views.
 
 ``signoff.csv`` holds the main figures that sign-off's record check
 compares against. It is written by ``signoff run signoff/enza_vox.toml --only

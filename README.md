@@ -11,77 +11,81 @@ its height layer. The block is one flat IHP SG13G2 hard macro, timed at
 
 ![Routed layout](runs/routed.png)
 
-The picture is FP7's routed block (`runs/`): the eight SRAMs in two columns
+The picture is drawn from FP9's final database (`runs/`), which FP11, the
+release run, built again byte for byte: the eight SRAMs in two columns
 on the east side, banks 0 and 1 facing the upper channel, 6 and 7 the lower
 one and 2 to 5 the central band, the logic in the west region and the
 central band, Metal2 to Metal5 and the TopMetal1 straps of the grid.
 
 ## Status
 
-Release 1.0 (60ed676) is the signed-off release: `signoff run
-signoff/enza_vox.toml --release` on FP6's final database gave **SIGNOFF
-PASS** with 30 checks passed, and the project's own checks passed. Its
-figures are in the targets table below and its record is
-`runs/fp5_fp6_release_run.rst`.
-
-Release 1.1 is not signed off yet. Its flow, views and sign-off steps have
-landed (Release 1.1 below), and a clean `make signoff
-SIGNOFF_FLAGS=--release` of the flow's commit (FP7, e1c4af8) passed every
-check but `drc`, where the kit's deck found one Metal2 notch that the router
-had passed. The stage that routes that net again has landed after FP7 and
-has not yet run in a full build, and no clean release run of release 1.1
-has been made. `signoff/pending` is empty.
+Release 1.1 is the signed-off release. FP11, one `make signoff
+SIGNOFF_FLAGS=--release NUM_CORES=8` from a clean checkout of 0fd5348 with an
+empty `HOME`, built the block to GDS, wrote the views and compared them with
+flat timing, and gave **SIGNOFF PASS** with 29 passed (the lock check is not
+applicable in a clone with no locked copy beside it); the project's own
+checks passed. FP12, the same command in a second clone that could see seven
+cores instead of eight, built the same databases, byte for byte, and FP9, a
+build of the same flow inputs (7bfc436) on another machine, the same final
+database. The drc run with the kit's extra rules that `make signoff` starts
+beside the release run had not ended in either clone when this release
+landed (open items). The commits after 0fd5348 change only records,
+documents and the layout picture. The record is
+`runs/fp11_fp12_release_run.rst`. `signoff/pending` is empty.
 
 RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, recorded in
 `doc/design_review.rst` and in the run records. One change has been made
 since: DR-21 gives each geometry set's origin words a clock gate of their
-own, after FP2's clock-slew miss on that gated tree.
+own, after FP2's clock-slew miss on that gated tree. Release 1.1 did not
+change the RTL.
 
 The block is flat, so the timing that `signoff` reports is the flat timing
 of the whole macro: there is no lower level whose views it would combine.
-The table gives release 1.0's figures, from FP6.
+The table gives release 1.1's figures, from FP11.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
-| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.097 ns at slow (+1.809 ns typical, +2.149 ns fast); FP5 before the second ECO round -0.318 ns, FP3 -0.338 ns, FP2 -2.30 ns | FP6, `signoff` slack |
-| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.046 ns at worst (fast corner) | FP6, `signoff` slack |
-| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; reset synchronisers | FP6, `signoff` crossings |
-| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner | FP6, `signoff` sdc and slack |
-| port registers near the mean clock arrival | within 0.5 ns | -0.147 to +0.221 ns at slow, -0.067 to +0.122 ns at fast | FP6, `make clock-skew` |
-| clock pins | slew within 150 ps | worst 89.6 ps; mean insertion 2.895, 1.861 and 1.294 ns at slow, typical and fast | FP6, `signoff` clocks |
-| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 63) shift in exactly their length; shift setup +20.27 ns; 78 clock gates | FP6, `make scan-shift`, `signoff` slack |
-| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP6, `signoff` goals |
-| utilization, cells and macros over the core | | 59.7% (84,828 placed cells and the eight SRAMs) | FP6, `signoff` placement |
-| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP6, `signoff` routing |
-| static IR drop within 3% per rail | 3% | 2.0 mV (0.17%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP6, `signoff` ir |
-| power | | 67.6 mW at the typical corner on the workload | FP6, `signoff` power |
-| routing, DRC, LVS, antennas | clean | clean. The DRC deck ran without the kit's extra rules, which `signoff` leaves out of a release of over 10,000 cells, and density was not checked: the block has no metal fill, and fill and density are left to the chip | FP6, `signoff` routing, antenna, lvs, drc |
-| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP6, `signoff` bench |
+| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.134 ns at slow (+1.785 ns typical, +2.132 ns fast), on the update file's drain select; global route +0.22 ns, routed before the ECO -0.090 ns; release 1.0 (FP6) +0.097 ns | FP11, `signoff` slack |
+| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.050 ns at worst (fast corner) | FP11, `signoff` slack |
+| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; reset synchronisers | FP11, `signoff` crossings |
+| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner; `rst_n` recovery +0.765 ns at slow | FP11, `signoff` sdc and slack |
+| port registers near the mean clock arrival | within 0.5 ns | -0.089 to +0.181 ns at slow, -0.045 to +0.114 ns at fast | FP11, `make clock-skew` |
+| clock pins | slew within 150 ps | worst 81.4 ps at the registers; mean insertion 2.792 and 1.239 ns at slow and fast. Bank 3's two SRAM clock pins read 0.161 ns at slow on the flow's extraction, which `signoff` does not count (open items) | FP11, `signoff` clocks, `make clock-skew` |
+| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 63) shift in exactly their length; shift setup +23.91 ns; 78 clock gates | FP11, `make scan-shift`, `signoff` slack |
+| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP11, `signoff` goals |
+| utilization, cells and macros over the core | | 59.7% (84,324 placed cells and the eight SRAMs) | FP11, `signoff` placement |
+| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP11, `signoff` routing |
+| static IR drop within 3% per rail | 3% | 1.52 mV (0.13%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP11, `signoff` ir |
+| power | | 66.9 mW at the typical corner on the workload | FP11, `signoff` power |
+| routing, DRC, LVS, antennas | clean | clean, DRC with the kit's main rules; the extra rules' run on this layout had not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP11, `signoff` routing, antenna, lvs and drc |
+| Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 10 ps optimistic, 9 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP11, `make views-compare` |
+| a build that repeats | same layout from the same commit | FP11 and FP12 (8 and 7 cores seen, two paths): every database byte-identical; FP9 on another machine: the same databases but the global route's, which differs and routes to the same result | FP9, FP11, FP12 |
+| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP11, `signoff` bench |
 | update file entries | 16 to 32 | 16 | |
-| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.350 ns from the lanes' key registers into the entries, bank forwards +0.373 ns and more | FP6, `make requirement9` |
-| update file's flops in one region | at most 15% of the core | 8.2% (908 flops over 554.9 x 612.4 um) | FP6, `make requirement9` |
-| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 72,080 synthesized (a pass of the size check), 84,828 placed | FP6, `signoff` size and placement |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP6, `signoff` coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; the first release run in FP6 failed only the record check, on FP5's recorded setup slack | FP6 |
+| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.182 ns from the lanes' key registers into the entries, bank forwards +0.300 ns and more | FP11, `make requirement9` |
+| update file's flops in one region | at most 15% of the core | 8.2% (908 flops over 558.2 x 612.4 um) | FP11, `make requirement9` |
+| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 72,080 synthesized (a pass of the size check), 84,324 placed | FP11, `signoff` size and placement |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP11, `signoff` coverage |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the release bars, from one clean run | FP11 |
 
 ## Release 1.1
 
 Release 1.1 corrects the hand-off of release 1.0. The RTL is unchanged.
-What has landed (records `runs/d1_g11_g12_rebuild.rst` and
-`runs/fp7_fp8_rebuild.rst`):
+Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
+`runs/fp7_fp8_rebuild.rst` and `runs/fp9_fp10_release_run.rst`.
 
 - **A build that repeats.** A rebuild of release 1.0 at another path gave
   another layout and 4.5 ps of setup at sign-off. The builds part at
   `optimize_mirroring`, whose result in this OpenROAD changes with the
   checkout's path (one cell mirrored more or less, D1). The flow no longer
-  calls it. FP7 and FP8, two clean builds of e1c4af8 at two paths, one
+  calls it. FP11 and FP12, two clean builds of 0fd5348 at two paths, one
   seeing eight cores and one seven, gave byte-identical databases at every
-  stage from synthesis to the final one, except the global route's, which
-  differs in 1,190 bytes with the same cells, places and route guides. The
-  thread count is part of the build: synthesis on one thread (Y1) gave 72,088
-  cells where eight gave 72,080, so release figures are made with
-  `NUM_CORES=8`.
+  stage from synthesis to the final one. FP7 and FP8 before them differed
+  only in the global route's database (1,190 bytes, with the same cells,
+  places and route guides, and the same routed result). The thread count is
+  part of the build: synthesis on one thread (Y1) gave 72,088 cells where
+  eight gave 72,080, so release figures are made with `NUM_CORES=8`.
 - **The drain select closed in the flow.** The placer's buffers of the update
   file and the banks move beside their driving gate instead of to the
   middle of their loads, the core reset is an eight-way tree sized by level
@@ -89,72 +93,78 @@ What has landed (records `runs/d1_g11_g12_rebuild.rst` and
   nine, mostly buf_1), and setup is repaired once more after the hold
   repair of the global-route stage. Global routing reads +0.22 ns (FP5
   +0.011 ns), routing -0.090 ns before the ECO (FP5 -0.396 ns), and
-  sign-off +0.134 ns. The synthesis script stays: the other ABC script made
-  the update file's logic 0.47 ns slower (Y1).
+  sign-off +0.134 ns (release 1.0 +0.097 ns, its rebuild +0.0045 ns).
+  Recovery on the reset is +0.765 ns at slow (+0.54 ns on release 1.0's
+  rebuild). The synthesis script stays: the other ABC script made the update
+  file's logic 0.47 ns slower (Y1).
 - **Liberty models that bound the block.** `write_timing_model` leaves the
   OCV derates out of the check arcs, subtracts clock latency from the
   resets' bounds, counts the output load twice and the input driver into
   every arc. `flow/model_checks.tcl` times every check arc again with the
   derates and takes the pin drive off the arcs, and a typical model was
-  added. On FP7 `make views-compare` passed at slow, typical and fast (worst
-  10 ps optimistic, 9 ps pessimistic; the old models were up to 2.825 ns
-  optimistic and fail the same check). It runs in `make signoff`. The models
-  hold for a chip that drives every input as the block's SDC does, with an
-  `sg13g2_buf_4` (integration notes, Model accuracy).
-- **The kit's full DRC deck.** On release 1.0's layout the main and the
-  extra rules (862) found nothing. `signoff` leaves the extra rules out of
-  any release of over 10,000 cells whatever `[decks] extra_rules` says, so
-  `make signoff` runs its drc check a second time beside the release run,
-  without the release bars.
-- **A routing fix stage.** FP7's one DRC marker (M2.b, a 5 nm jog on a
-  pin's via stack) is on a net that `flow/reroute.tcl` routes again after the
-  second ECO round. On FP8's copy of the layout with that net routed again,
-  `signoff`'s drc with the main and the extra rules (862) found nothing,
-  and LVS, routing, antennas, electrical and slack passed.
+  added, since sign-off judges the block at the typical corner too. In FP11
+  `make views-compare`, part of `make signoff`, passed at slow, typical and
+  fast (worst 10 ps optimistic, 9 ps pessimistic); release 1.0's models
+  were up to 2.825 ns optimistic and fail the same check (V2, 26 items at
+  slow). The models hold for a chip that drives every input as the block's
+  SDC does, with an `sg13g2_buf_4`; the integration notes give the error
+  with other drivers and the resets' constraints that a Liberty model
+  cannot carry.
+- **The kit's full DRC deck.** `signoff` leaves the extra rules out of any
+  release of over 10,000 cells whatever `[decks] extra_rules` says, so `make
+  signoff` runs its drc check a second time beside the release run, without
+  the release bars, with the main and the extra rules (862). FP7's run found
+  one Metal2 notch that the router had passed (a 5 nm jog on a pin's via
+  stack); `flow/reroute.tcl` routes its net again after the second ECO
+  round. FP8's layout with that net routed again passed the full deck
+  (6,462 s). In FP11 the release run's drc passed; its run with the extra
+  rules had written no marker in the parts that had ended (front, back,
+  wells, extra1, extra2, extra3, extra5) when this release landed, and
+  extra0 and extra4 were still running. Release 1.0's layout also passed
+  the full deck.
+- **The integration notes from the release's own views.** Every figure in
+  `doc/integration.rst` comes from FP11: outline, pins, straps, arcs, pin
+  loads, clock-tree paths, clock pin slews and model accuracy from its views
+  through `make views-figures` (`runs/fp11_views_figures.txt`, the same report as FP9's views gave), the clock
+  arrivals and scan chains from its checks and log, the rest from its
+  `signoff` run.
 
-Still to do for the release: one clean `make signoff
-SIGNOFF_FLAGS=--release` of the release commit with the reroute stage, the
-integration notes' pin map and arc tables from that run's views, and this
-README's figures from it.
+Open items of release 1.1:
 
-## Release 1.0
-
-Release 1.0 is commit 60ed676, the commit that its release `signoff` run
-read. Its RTL, constraints, flow, ECO and sign-off configuration are what
-FP5 and FP6 built the block with; against c249a73, which FP6's flow ran, it
-differs only in the run records, the README, `runs/signoff.csv`, the
-emptied `signoff/pending`, the layout picture and one comment in
-`flow/config.mk`.
-
-How it was built (record `runs/fp5_fp6_release_run.rst`): FP5 ran `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone of afb708f on eight
-threads. FP6 continued in that checkout with the second ECO round, the
-finishing stages, `make views`, the release `signoff` run and the project's
-checks. Its first release run failed only the record check, since
-`runs/signoff.csv` still held FP5's setup slack; the figures were recorded
-from FP6's database and `signoff run signoff/enza_vox.toml --release` was
-run again on the same database. A clean rebuild of the release commit at
-another path gave another layout, with 4.5 ps of setup at sign-off
-(Release 1.1).
-
-It contains the RTL, the testbench and reference model, the constraints of
-both modes, the flow that builds the GDS and the hand-off views (`make
-views`: GDS, LEF, netlist, SPEF, SDC, Liberty at the slow and fast corners),
-the integration notes (`doc/integration.rst`) and the specification as built.
-The views are build products and are not committed.
-
-It leaves open:
-
+- the kit's extra DRC rules on the release layout: FP11's run of them,
+  started by `make signoff` beside the release run at 14:08, had not ended
+  when the release landed (two of six extra parts still running), so no
+  verdict of the full deck on this layout exists. The layout differs from
+  FP8's, which passed the full deck, only by the stage that routes one net
+  again;
 - fill and density, which the chip must add and check on its merged GDS;
-  the kit's extra DRC rules, which the release run leaves out;
-- the Liberty models, which read the inputs up to 0.253 ns of setup and
-  0.237 ns of hold optimistic at the slow corner against flat timing
-  (`make views-compare` on FP6); release 1.1's scripts correct them;
+- bank 3's two SRAM clock pins, at 0.161 ns of slew at slow on the flow's
+  extraction (`make clock-skew`): one `sg13g2_buf_16` drives them and bank
+  1's `A_CLK` over 0.157 pF of wire. It is inside the macro's limit of
+  0.595 ns, which `signoff` electrical checks, but over the 150 ps that the
+  registers' clock pins are held to, and `signoff`'s clocks check does not
+  count macro pins. The flow's clock-buffer ECO serves registers only;
+- the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
+  driver (0.218 ns optimistic with `sg13g2_buf_1`, integration notes);
 - capture-mode test, test patterns and memory test access, which the block
   does not have;
-- the two mutant survivors below;
-- a layout that repeats: the flow's result changed with the checkout's
-  path.
+- the two mutant survivors below.
+
+## Release history
+
+- **1.1** (this release; FP11 on 0fd5348): the same RTL, a flow whose
+  layout repeats, the drain select closed at global route (+0.134 ns at
+  sign-off), a reset tree, Liberty models that bound the block at slow,
+  typical and fast with their compare in `make signoff`, the kit's full
+  DRC deck in `make signoff`, and integration notes from the release's own
+  views.
+- **1.0** (60ed676; FP5 and FP6, record `runs/fp5_fp6_release_run.rst`):
+  signed off with +0.097 ns of setup, but built in two steps (FP6 ran the
+  second ECO round in FP5's checkout), its layout changed with the
+  checkout's path (a clean rebuild gave +0.0045 ns), its Liberty models
+  read the block up to 0.253 ns of setup, 0.237 ns of hold and 2.825 ns on
+  the reset better than flat timing, and its release run left out the
+  kit's extra DRC rules (a later run of them on its layout passed).
 
 ## Verification
 
@@ -207,9 +217,11 @@ views-compare`), the whole `signoff` run (every check, both modes, every
 corner), beside it a second `signoff` run of the drc check alone without the
 release bars, and the project's own checks. `make signoff
 SIGNOFF_FLAGS=--release` runs `signoff` with the release bars. On eight
-threads FP7 took 1 h 43 min to the GDS, 8 minutes for the views and their
-comparison, 14 for the release run and 5 for the own checks. The drc run
-with the kit's extra rules took 99 minutes on release 1.0's layout, so it
+threads, beside FP12 on the other seven cores, FP11 took 3 h 57 min to the
+GDS (1 h 33 min of it in detailed routing), 12 minutes for the views and
+their comparison, 36 for the release run and about 15 for the own checks.
+The drc run with the kit's extra rules took 99 minutes on release 1.0's
+layout and 108 on FP8's, and had not ended after 80 minutes in FP11, so it
 sets the length of `make signoff`. No density check is made.
 
 The views are written to `build/views/` and are not committed: GDS, LEF,
