@@ -76,6 +76,7 @@ FP9   make signoff at 7bfc436, release bars         sign-off   +0.134    0      
 FP10  FP9 in a second clone on seven cores         sign-off   +0.134    0          +0.050   0          n/a   1,278,738    fp9_fp10_release_run.rst
 FP11  release 1.1: make signoff at 0fd5348         sign-off   +0.134    0          +0.050   0          0     1,278,738    fp11_fp12_release_run.rst
 FP12  FP11 in a second clone on seven cores        sign-off   +0.134    0          +0.050   0          0     1,278,738    fp11_fp12_release_run.rst
+FP13  FP11 again on a third machine, full deck     sign-off   +0.134    0          +0.050   0          0     1,278,738    fp13_release_drc.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's

@@ -27,9 +27,12 @@ applicable in a clone with no locked copy beside it); the project's own
 checks passed. FP12, the same command in a second clone that could see seven
 cores instead of eight, built the same databases, byte for byte, and FP9, a
 build of the same flow inputs (7bfc436) on another machine, the same final
-database. The drc run with the kit's extra rules that `make signoff` starts
-beside the release run had not ended in either clone when this release
-landed (open items). The commits after 0fd5348 change only records,
+database. FP13, the same command from a clean clone of 781a9f6 (the same
+flow inputs) on a third machine, built the same databases again, gave the
+same figures and SIGNOFF PASS (record `runs/fp13_release_drc.rst`). The
+drc run with the kit's extra rules that `make signoff` starts beside the
+release run had not ended in FP11 or FP12 when this release landed, nor in
+FP13 when its record was written (open items). The commits after 0fd5348 change only records,
 documents and the layout picture. The record is
 `runs/fp11_fp12_release_run.rst`. `signoff/pending` is empty.
 
