@@ -42,13 +42,38 @@ Its ``report.json`` figures equal FP11's: setup +0.134042 ns at slow
 +23.910175 ns, clock slew 81.375 ps, IR drop 1.523 mV, power 66.925 mW,
 84,324 placed cells, utilization 59.69%, 4,876,312 um of wire, no DRC
 marker with the main rules. ``make views-compare`` passed at slow, typical
-and fast.
+and fast. The project's checks passed as in FP11: the four-state run, scan
+shift through 8 chains (8,198 flops), requirement 9, utilization 59.7%, and
+port registers within 0.5 ns of the mean clock arrival at slow (-0.089 to
++0.181 ns) and fast; bank 3's SRAM clock pins read 0.161 ns of slew at slow
+again.
 
 Full DRC deck
 -------------
 
 The drc run with the main and the extra rules that ``make signoff`` starts
-beside the release run began at 22:56. When this record was written, at
-23:45, the part extra1 had written its marker database, with no marker
-(counted in the ``.lyrdb`` file), and the other parts were running, so the
-full deck has no verdict on this layout yet.
+beside the release run began at 22:56. After holding the GDS to the
+database, ``signoff`` ran the deck's nine parts as single-threaded KLayout
+processes, four at a time (command files and report dates):
+
+.. code-block:: text
+
+   part     start     end       markers
+   extra0   23:06     running at 00:32
+   extra4   23:06     running at 00:32
+   extra1   23:06     23:36     0
+   extra2   23:06     23:47     0
+   back     23:36     23:51     0
+   extra5   23:47     00:06     0
+   wells    23:51     00:06     0
+   front    00:06     00:21     0
+   extra3   00:06     running at 00:32
+
+The markers were counted as ``<item>`` entries of each part's ``.lyrdb``.
+The machine ran nothing else after the own checks ended, by 00:03. In
+FP11, on a machine that routed this block in 1 h 33 min where this one took
+1 h 58 min, the parts began at about 14:18; extra0 ended between 16:03 and
+16:44, and extra4 was still running at 17:03. FP13's run was stopped with
+extra0, extra3 and extra4 unfinished, so the full deck has no verdict on
+this layout. Six of its nine parts, the main rules among them, wrote no
+marker.

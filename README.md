@@ -134,12 +134,13 @@ Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
 
 Open items of release 1.1:
 
-- the kit's extra DRC rules on the release layout: FP11's run of them,
-  started by `make signoff` beside the release run at 14:08, had not ended
-  when the release landed (two of six extra parts still running), so no
-  verdict of the full deck on this layout exists. The layout differs from
-  FP8's, which passed the full deck, only by the stage that routes one net
-  again;
+- the kit's extra DRC rules on the release layout: neither FP11's run of
+  them nor FP13's ended (FP13: extra0 and extra4 still running after 86
+  minutes, extra3 after 25, the other six parts with no marker), so no
+  verdict of the full deck on this layout exists. On the machines of FP11
+  and FP13, where the GDS took four and five hours, these two parts outlast
+  the rest of `make signoff` by hours. The layout differs from FP8's,
+  which passed the full deck, only by the stage that routes one net again;
 - fill and density, which the chip must add and check on its merged GDS;
 - bank 3's two SRAM clock pins, at 0.161 ns of slew at slow on the flow's
   extraction (`make clock-skew`): one `sg13g2_buf_16` drives them and bank
@@ -224,8 +225,10 @@ threads, beside FP12 on the other seven cores, FP11 took 3 h 57 min to the
 GDS (1 h 33 min of it in detailed routing), 12 minutes for the views and
 their comparison, 36 for the release run and about 15 for the own checks.
 The drc run with the kit's extra rules took 99 minutes on release 1.0's
-layout and 108 on FP8's, and had not ended after 80 minutes in FP11, so it
-sets the length of `make signoff`. No density check is made.
+layout and 108 on FP8's (FP8's machine routed the block in 42 minutes);
+on the machines of FP11 and FP13 its longest part, extra4, had not ended
+after 2 h 45 min and 1 h 26 min (`runs/fp13_release_drc.rst`), so it sets
+the length of `make signoff`. No density check is made.
 
 The views are written to `build/views/` and are not committed: GDS, LEF,
 the scan-inserted netlist, SPEF (nominal and at the slow and fast corners'
