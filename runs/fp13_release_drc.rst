@@ -59,21 +59,21 @@ processes, four at a time (command files and report dates):
 .. code-block:: text
 
    part     start     end       markers
-   extra0   23:06     running at 00:32
-   extra4   23:06     running at 00:32
+   extra0   23:06     running at 00:54
+   extra4   23:06     running at 00:54
    extra1   23:06     23:36     0
    extra2   23:06     23:47     0
    back     23:36     23:51     0
    extra5   23:47     00:06     0
    wells    23:51     00:06     0
    front    00:06     00:21     0
-   extra3   00:06     running at 00:32
+   extra3   00:06     00:37     0
 
 The markers were counted as ``<item>`` entries of each part's ``.lyrdb``.
-The machine ran nothing else after the own checks ended, by 00:03. In
-FP11, on a machine that routed this block in 1 h 33 min where this one took
-1 h 58 min, the parts began at about 14:18; extra0 ended between 16:03 and
-16:44, and extra4 was still running at 17:03. FP13's run was stopped with
-extra0, extra3 and extra4 unfinished, so the full deck has no verdict on
-this layout. Six of its nine parts, the main rules among them, wrote no
-marker.
+The machine ran nothing else after the own checks ended, by 00:03, but a
+CI run from 00:33 to 00:53. In FP11, on a machine that routed this block in
+1 h 33 min where this one took 1 h 58 min, the parts began at about 14:18;
+extra0 ended between 16:03 and 16:44, and extra4 was still running at
+17:03. FP13's run was stopped with extra0 and extra4 unfinished, so the
+full deck has no verdict on this layout. Seven of its nine parts, the main
+rules among them, wrote no marker.

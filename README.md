@@ -135,8 +135,8 @@ Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
 Open items of release 1.1:
 
 - the kit's extra DRC rules on the release layout: neither FP11's run of
-  them nor FP13's ended (FP13: extra0 and extra4 still running after 86
-  minutes, extra3 after 25, the other six parts with no marker), so no
+  them nor FP13's ended (FP13: extra0 and extra4 still running after 108
+  minutes, the other seven parts with no marker), so no
   verdict of the full deck on this layout exists. On the machines of FP11
   and FP13, where the GDS took four and five hours, these two parts outlast
   the rest of `make signoff` by hours. The layout differs from FP8's,
@@ -227,7 +227,7 @@ their comparison, 36 for the release run and about 15 for the own checks.
 The drc run with the kit's extra rules took 99 minutes on release 1.0's
 layout and 108 on FP8's (FP8's machine routed the block in 42 minutes);
 on the machines of FP11 and FP13 its longest part, extra4, had not ended
-after 2 h 45 min and 1 h 26 min (`runs/fp13_release_drc.rst`), so it sets
+after 2 h 45 min and 1 h 48 min (`runs/fp13_release_drc.rst`), so it sets
 the length of `make signoff`. No density check is made.
 
 The views are written to `build/views/` and are not committed: GDS, LEF,
