@@ -84,9 +84,7 @@ ECO_RUN = $(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 	$(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
 
-REROUTE_ODB := $(RESULTS)/5_6_reroute.odb
-
-eco: $(REROUTE_ODB)
+eco: $(ECO_ODB)
 
 $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 	rm -f $@
@@ -96,13 +94,6 @@ $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 $(ECO_ODB): $(ECO_ROUND1)
 	rm -f $@
 	$(call ECO_RUN,5_4_eco.odb,5_5_eco,0.35)
-	test -s $@
-
-# Nets that the kit's deck finds at fault after the router's own check
-# passed them are routed again (flow/reroute.tcl).
-$(REROUTE_ODB): $(ECO_ODB) flow/reroute.tcl
-	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_6_reroute
 	test -s $@
 	cp $@ $(RESULTS)/5_route.odb
 

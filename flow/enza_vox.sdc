@@ -105,11 +105,15 @@ set_false_path -hold -from $held_read_data -to [get_clocks cfg_clk]
 
 # RESETS
 # Both resets are asserted asynchronously and released through vox_reset_sync
-# in their own domain, so only the synchronizer sees the pin. The pin is
+# in their own domain, so only the synchronizers see the pins. The pin is
 # bounded to one period of its clock, half of which its input delay takes, and
 # has no removal check.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
+
+# Core reset, released in the cfg_clk domain as well for the register acknowledge
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
 
 # Configuration reset, released in the cfg_clk domain
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]

@@ -80,6 +80,10 @@ set_false_path -hold -from $held_read_data -to [get_clocks cfg_clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
 
+# Core reset, also to the register acknowledge on cfg_clk
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
+
 # Configuration reset, straight to the cfg_clk flops
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]

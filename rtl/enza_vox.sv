@@ -43,6 +43,7 @@ module enza_vox #(
   // RESETS
   logic core_rst_n;
   logic cfg_reset_n;
+  logic core_cfg_reset_n;
 
   vox_reset_sync u_reset_sync (
     .clk       (clk),
@@ -58,6 +59,14 @@ module enza_vox #(
     .rst_out_n (cfg_reset_n)
   );
 
+  // Core reset released in the cfg_clk domain, for the register acknowledge
+  vox_reset_sync u_core_cfg_reset_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_cfg_reset_n)
+  );
+
   // REGISTER PORT
   logic        access_valid;
   logic        access_write;
@@ -69,6 +78,7 @@ module enza_vox #(
   vox_cfg_bridge u_cfg_bridge (
     .cfg_clk      (cfg_clk),
     .cfg_rst_n    (cfg_reset_n),
+    .core_cfg_rst_n (core_cfg_reset_n),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .cfg_req      (cfg_req),

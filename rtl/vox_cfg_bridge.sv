@@ -2,6 +2,7 @@
 module vox_cfg_bridge (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,       // synchronized configuration reset
+  input  logic        core_cfg_rst_n,  // core reset, released in the cfg_clk domain
   input  logic        clk,
   input  logic        rst_n,           // synchronized core reset
 
@@ -26,6 +27,7 @@ module vox_cfg_bridge (
   logic        request;
   logic        request_start;
   logic        acknowledge_seen;       // clk-side acknowledge, synchronized
+  logic        acknowledge_rst_n;      // configuration or core reset
   logic        write_hold;
   logic [7:0]  address_hold;
   logic [31:0] wdata_hold;
@@ -41,6 +43,8 @@ module vox_cfg_bridge (
   // After a configuration reset the acknowledge synchronizer starts low and
   // gives no such proof. The request is then held low through the two-cycle
   // release of the reset synchronizer, which the faster clk side always sees.
+  // A core reset clears both sides' synchronizers, and the clk side takes no
+  // access until its synchronizer has seen the request high again.
   assign request_start = cfg_req && !request && !acknowledge_seen;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -92,9 +96,15 @@ module vox_cfg_bridge (
     end
   end
 
+  // ACKNOWLEDGE
+  // A core reset clears the acknowledge on the cfg_clk side as well, so that
+  // an acknowledge crossing when it falls never reaches cfg_ack. The request
+  // stays high and is taken again once the clear has ended.
+  assign acknowledge_rst_n = cfg_rst_n && core_cfg_rst_n;
+
   vox_sync u_acknowledge_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
+    .rst_n    (acknowledge_rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );
@@ -102,12 +112,18 @@ module vox_cfg_bridge (
   // REGISTER PORT OUTPUTS
   // The read data is taken again on cfg_clk, once, as cfg_ack rises, so that
   // the port is timed against its own clock.
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge acknowledge_rst_n) begin
+    if (!acknowledge_rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
     end else begin
       cfg_ack <= acknowledge_seen && request;
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else begin
       if (acknowledge_seen && request && !cfg_ack) begin
         cfg_rdata <= rdata_hold;
       end

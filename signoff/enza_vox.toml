@@ -25,12 +25,13 @@ name = "shift"
 sdc = ["flow/enza_vox_shift.sdc"]
 
 # RESETS
-# Both resets are asserted asynchronously and released through vox_reset_sync in their own domain.
+# Both resets are asserted asynchronously and released through vox_reset_sync,
+# cfg_rst_n on cfg_clk and rst_n on clk and, for the register acknowledge, on cfg_clk.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only its vox_reset_sync, which releases it on two edges of its own clock"
+reason = "each reset pin reaches only vox_reset_sync instances, each of which releases it on two edges of its own clock"
 
 [[crossing]]
 scheme = "other"
