@@ -299,8 +299,10 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own clock domain (Enza-VOX interface, Resets).
-Each pin reaches only its synchronizer, so its release need not be timed to
-the clock by the chip. A release close to an edge moves the block's release
+Each pin reaches only reset synchronizers, so its release need not be timed
+to the clock by the chip. ``cfg_rst_n`` has one on ``cfg_clk``. ``rst_n`` has
+one on clk and a second on ``cfg_clk``, which holds ``cfg_ack`` low through a
+core reset. A release close to an edge moves the block's release
 by one cycle of that clock. With ``test_mode`` high the synchronizers are
 bypassed and the pins drive the flops directly.
 
@@ -322,10 +324,12 @@ bypassed and the pins drive the flops directly.
        a packet, and detection beats before the first frame-start beat are
        discarded. The first frame-start beat waits for a committed packet.
        ``vox_valid`` stays low until a sweep emits a voxel. A register
-       request made during the reset completes after the clear.
+       request in flight during the reset, or made during it, completes
+       after the clear, and ``cfg_ack`` stays low until then.
    * - ``cfg_rst_n``
      - Holds ``cfg_ack`` low and abandons a request in progress. A write that
-       the core side had already applied stands. Nothing else is touched, and
+       the core side applies before it sees the request end, up to three clk
+       cycles after ``cfg_rst_n`` falls, stands. Nothing else is touched, and
        the detection, geometry and voxel interfaces carry on.
      - The register port is released on the second rising edge of ``cfg_clk``
        after ``cfg_rst_n`` rises. With no request left at the core side, a
@@ -469,8 +473,9 @@ Notes on the models:
 Resets in the chip's constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block each reset pin reaches only its synchronizer, and the block
-bounds that path to one period of its clock without clock latency. A Liberty
+Inside the block each reset pin reaches only reset synchronizers, and the
+block bounds each such path to one period of the synchronizer's clock without
+clock latency. For ``rst_n`` the clk bound of 8.51 ns is the tighter. A Liberty
 check always counts from the clock pin, so the models give the resets' arcs
 as the internal delay and recovery alone, and the chip must time the resets
 with the same bound rather than as synchronous inputs:

@@ -13,8 +13,8 @@ Ports
 
 All ports except the register port are synchronous to ``clk``. Every
 valid/ready interface transfers a word on a rising edge of its clock where both
-valid and ready are high. A source must hold its data stable while valid is
-high and ready is low.
+valid and ready are high. A source must keep valid high, and its data stable,
+until the word is transferred.
 
 ============== ===== ========= ====================================================
 port           dir   width     function
@@ -91,13 +91,20 @@ frame, and the shadow set, which the loader fills. A committed shadow becomes
 the active set when the next frame-start beat is taken, and every detection
 keeps the set it was taken with until it leaves the lanes.
 
-``geo_ready`` is low:
+``geo_ready`` is low only:
 
 - during a core reset and the table clear after it;
-- while a committed shadow waits for its frame start, so a second packet never
-  overwrites the first;
+- after a packet's twelfth word is transferred, while the committed shadow
+  waits for its frame start, so a second packet never overwrites the first;
 - after a swap, until no detection projected with the previous set is left in
-  the lanes, so that a set is never rewritten under a detection in flight.
+  the lanes, so that a set is never rewritten under a detection in flight;
+- in every other cycle while a packet's twelfth word is awaited. It is high
+  in the cycle after the eleventh word is transferred, low in the next, and
+  so on until the twelfth word is transferred, because the loader sees each
+  word one cycle after the port.
+
+Geometry words are therefore accepted during a sweep, as at any other time
+outside these cases.
 
 Projection
 ----------
@@ -155,7 +162,8 @@ of frames opened in the current window. On each frame-start beat:
 - if ``FRAME_COUNT`` is 0, the beat opens frame 1 and ``FRAME_COUNT`` becomes 1;
 - else if ``FRAMES`` is not 0 and ``FRAME_COUNT`` >= ``FRAMES``, the beat
   completes the window: a sweep runs before any detection of the beat is
-  counted, and the beat then opens frame 1 of the next window;
+  counted, and the beat then opens frame 1 of the next window. The sweep
+  starts when the beat is next to be taken, before its packet has committed;
 - otherwise ``FRAME_COUNT`` is incremented (it saturates at 65,535).
 
 With ``FRAMES`` at 0 the block never sweeps by itself. Writing 1 to
@@ -198,9 +206,15 @@ The register port is a four-phase request/acknowledge handshake on
 ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` is high. On a read,
 ``cfg_rdata`` is valid while ``cfg_ack`` is high. The master then lowers
 ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start only
-once ``cfg_ack`` is low. An access takes a few cycles of each clock. It takes
-longer while the core is in reset or clearing its table, and a threshold write
-waits for a running sweep to end.
+once ``cfg_ack`` is low.
+
+At the rated clocks, ``cfg_ack`` rises on the fourth or fifth rising edge of
+``cfg_clk`` after ``cfg_req`` rises, counting the first edge that samples it.
+A request raised as soon as ``cfg_ack`` is low waits up to two more edges, for
+the core side to see the previous request end, so it is acknowledged by the
+seventh edge. ``cfg_ack`` falls on the second rising edge of ``cfg_clk`` after
+``cfg_req`` falls. An access takes longer while the core is in reset or
+clearing its table, and a threshold write waits for a running sweep to end.
 
 ``cfg_addr`` is a word address. Unlisted addresses read 0 and ignore writes,
 and are acknowledged like any other.
@@ -277,19 +291,26 @@ A core reset (``rst_n`` low) alone:
 
 After a core reset both sources restart at a frame boundary. The geometry
 loader expects word 1 of a packet. Detection beats taken before the first
-frame-start beat are discarded. The first frame-start beat waits for a
-committed packet and opens frame 1 of window 0.
+frame-start beat are discarded, and are not counted in ``GRID_DROPS``. The
+first frame-start beat waits for a committed packet and opens frame 1 of the
+current window (window 0, or window 1 when a ``CONTROL.FORCE_SWEEP`` write
+made during the reset has swept the cleared table).
 
 A register request in flight during a core reset, or made during it,
 completes after the clear, on the reset values. A write is then applied to
-the reset values.
+the reset values. The core reset has a second synchronizer on ``cfg_clk``,
+which holds ``cfg_ack`` low from the moment ``rst_n`` falls, so no request is
+acknowledged before the clear has ended. A request that is still high when
+the clear ends is taken again, even if it was acknowledged before the reset,
+and ``cfg_ack`` falls meanwhile.
 
 A configuration reset (``cfg_rst_n`` low) alone:
 
 - holds ``cfg_ack`` low;
-- abandons a request in progress. A write that the core side had already
-  applied stands. The core side never hangs on a half-finished handshake and
-  never applies an abandoned request later.
+- abandons a request in progress. A write that the core side applies before
+  it sees the request end, up to three clk cycles after ``cfg_rst_n`` falls,
+  stands. The core side never hangs on a half-finished handshake and never
+  applies an abandoned request later.
 - After release, a request is taken once the core side has seen the previous
   request end. A ``cfg_req`` that is still high then counts as a new request.
 - The synchronizer releases the register port on the second rising edge of
@@ -305,5 +326,10 @@ Throughput
 ----------
 
 Two detections can be taken each cycle. On the flight-line workload the block
-takes at least 1.6 detections per cycle between sweeps. The testbench's
+takes at least 1.6 detections per cycle between sweeps. The flight-line
+workload is the reference model's: a 128 x 32 array read out row by row, with
+its columns across the track along y, so that consecutive detections change
+bank, and each pixel returning the surface in 20 to 38% of frames. A readout
+whose consecutive detections run along x stays in one bank and can fall to
+about one detection a cycle. The testbench's
 workload run prints it as ``FIGURE sustained_rate X``.

@@ -167,7 +167,7 @@ Clocks and resets
 clock      period    domain
 ========== ========= ==========================================================
 clk        8.51 ns   everything but the bridge's request side
-cfg_clk    20 ns     bridge request side, its synchronizers and reset synchronizer
+cfg_clk    20 ns     bridge request side, its synchronizers and reset synchronizers
 ========== ========= ==========================================================
 
 The clocks are asynchronous. The only crossing is the register bridge: request
@@ -181,7 +181,11 @@ configuration reset during the core's table clear cannot leave the
 acknowledge stuck high.
 
 Both resets are asserted asynchronously and released through
-``vox_reset_sync`` in their own domain. In scan (``test_mode`` = 1) the
+``vox_reset_sync`` in their own domain. The core reset has a second
+``vox_reset_sync`` on cfg_clk, which clears the bridge's acknowledge
+synchronizer and ``cfg_ack`` together with the configuration reset. An
+acknowledge that is crossing when ``rst_n`` falls therefore never reaches the
+port, and a request still high is taken again after the clear. In scan (``test_mode`` = 1) the
 synchronizers are bypassed so that the reset pins control the flops directly.
 The core reset reaches its 8,165 flop pins through a tree of eight-way
 clusters built by location after global placement (``flow/reset_tree.tcl``):
