@@ -18,7 +18,6 @@ module tb_enza_vox;
   localparam int SWEEP_STALL    = 4000; // det_ready low this long after a trigger means a sweep ran
   localparam int READY_LOW_LIMIT = 40000; // longer than two sweeps with the output ready 40% of cycles
   localparam int CFG_WAIT_LIMIT = 20000;
-  localparam real ACK_GRACE_NS  = 66.0; // an acknowledge already in the cfg_clk synchronizer when rst_n falls
 
   // DUT
   logic        clk = 1'b0;
@@ -676,10 +675,16 @@ module tb_enza_vox;
 
   real rst_fall_time = 0.0;
 
+  // A pulse of rst_n may fall between two clk edges and still reset the core, so the count
+  // restarts here and not only at an edge that finds rst_n low.
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
+    since_release = 0;
+    det_ready_seen = 0;
+    geo_ready_seen = 0;
     #0.5;
     if (det_ready || geo_ready || vox_valid) fail("det_ready, geo_ready or vox_valid did not fall at once with rst_n");
+    if (cfg_ack) fail("cfg_ack did not fall at once with rst_n");
   end
 
   // REGISTER PORT MONITOR
@@ -687,21 +692,34 @@ module tb_enza_vox;
   bit          cfg_req_q;
   bit          cfg_reading;
   logic [31:0] cfg_rdata_q;
-  int          cfg_exempt = 0;  // cfg_clk cycles left in which a reset may pull cfg_ack down
+  bit          core_quiet_q;         // rst_n high and the table clear over at the last cfg_clk edge
+  bit          reset_fell = 0;       // rst_n or cfg_rst_n fell since the last cfg_clk edge
+  real         cfg_ack_rise_time = 0.0;
+  int          cfg_ack_rise_release; // since_release when cfg_ack last rose
 
+  always @(negedge rst_n or negedge cfg_rst_n) reset_fell = 1;
+
+  always @(posedge cfg_ack) begin
+    cfg_ack_rise_time = $realtime;
+    cfg_ack_rise_release = since_release;
+  end
+
+  // Each rise of cfg_ack is judged by the state at the edge that raised it, so an acknowledge
+  // given just before rst_n falls stands, and one given after it never does. Either reset pulls
+  // cfg_ack down at once, also while cfg_req is high, and holds it low until the port may
+  // acknowledge again, so only a fall since the last edge is exempt.
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       if (cfg_ack) fail("cfg_ack high during cfg_rst_n");
     end
     else begin
       if (cfg_ack && !cfg_ack_q && !cfg_req_q) fail("cfg_ack rose without a request");
-      if (!cfg_ack && cfg_ack_q && cfg_req_q && cfg_exempt == 0) fail("cfg_ack fell while cfg_req was high");
+      if (!cfg_ack && cfg_ack_q && cfg_req_q && !reset_fell) fail("cfg_ack fell while cfg_req was high");
       if (cfg_ack && cfg_ack_q && cfg_reading && cfg_rdata != cfg_rdata_q) fail("cfg_rdata changed while cfg_ack was high");
-      if (cfg_ack && !cfg_ack_q && (!rst_n || since_release <= CLEAR_CYCLES) && $realtime > rst_fall_time + ACK_GRACE_NS)
-        fail("register access acknowledged during rst_n or the table clear");
+      if (cfg_ack && !cfg_ack_q && !core_quiet_q) fail("register access acknowledged during rst_n or the table clear");
     end
-    if (cfg_exempt > 0) cfg_exempt--;
-    if (!rst_n || !cfg_rst_n) cfg_exempt = 8;
+    reset_fell = 0;
+    core_quiet_q = rst_n && since_release > CLEAR_CYCLES;
     cfg_ack_q = cfg_rst_n && cfg_ack;
     cfg_req_q = cfg_req;
     cfg_reading = cfg_req && !cfg_we;
@@ -2137,15 +2155,15 @@ module tb_enza_vox;
 
   // core_reset: rst_n alone in mid-traffic with a packet half loaded and a read in flight, during a
   // stalled sweep with a write in flight, a write made during the reset, resets at several phases of
-  // a write; sources offering from the first cycle after each release (DR-6); register values
-  // after reset; window numbering and table contents after reset, also after a reset in a burst
-  // that holds the update file full; resets in mid-frame and after word 5 of a packet, with both
-  // sources restarting at a frame boundary (DR-13)
+  // a write, resets while the acknowledge of a write or a read crosses to cfg_clk or after it;
+  // sources offering from the first cycle after each release (DR-6); register values after reset;
+  // window numbering and table contents after reset, also after a reset in a burst that holds the
+  // update file full; resets in mid-frame and after word 5 of a packet, with both sources
+  // restarting at a frame boundary (DR-13)
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] unused;
     bit done;
-    real ack_time;
 
     power_on();
     vox_ready_pct = 60;
@@ -2234,10 +2252,7 @@ module tb_enza_vox;
       int written = 10 + phase;
       real delay = 3.0 + 14.3 * phase;
       fork
-        begin
-          cfg_access(1'b1, ADDR_FRAMES, written, unused, done);
-          ack_time = $realtime;
-        end
+        cfg_access(1'b1, ADDR_FRAMES, written, unused, done);
         begin
           @(posedge cfg_req);
           #(delay);
@@ -2247,13 +2262,15 @@ module tb_enza_vox;
         end
       join
       reg_read(ADDR_FRAMES, value);
-      // Only an acknowledge already on its way through the synchronizer may leave the write undone.
-      if (value != written && !(value == 4 && ack_time < rst_fall_time + ACK_GRACE_NS))
+      // Only a write acknowledged before rst_n fell may be undone by the reset.
+      if (value != written && !(value == 4 && cfg_ack_rise_time < rst_fall_time))
         fail($sformatf("FRAMES reads %0d after a reset %0.1f ns into its write of %0d", value, delay, written));
       frames_model = int'(value);
       reg_expect(ADDR_THRESHOLD + 6, 1, "THRESHOLD[6] after rst_n");
       wait_ready();
     end
+
+    reset_under_acknowledge();
 
     reg_write(ADDR_FRAMES, 2);
     for (int f = 0; f < 3; f++) begin
@@ -2314,6 +2331,138 @@ module tb_enza_vox;
       reg_expect(ADDR_FRAME_COUNT, 1, "FRAME_COUNT after the restart");
       reg_expect(ADDR_WINDOW, 0, "WINDOW after the restart");
       checkpoint(round == 0 ? "core reset: restart after a reset in mid-frame and mid-packet" : "core reset: restart after a reset in mid-frame");
+    end
+  endtask
+
+  // RESET UNDER AN ACKNOWLEDGE
+  // Returns just after a cfg_clk edge that leaves cfg_ack low and comes before one whose phase to
+  // clk lies within 0.2 ns of phase, so that a request posted now rises 1 ns after that edge.
+  task automatic wait_cfg_phase(input real phase);
+    for (int waited = 0; waited < 2000; waited++) begin
+      @(posedge cfg_clk);
+      #0.1;
+      if (!cfg_ack && clk_phase_error(cfg_phase + CFG_PERIOD_NS - phase) < 0.2) return;
+    end
+    fail($sformatf("testbench error: no cfg_clk edge %0.1f ns after a clk edge", phase));
+  endtask
+
+  // Time from the rise of cfg_req to the rise of cfg_ack for an undisturbed access of FRAMES, which
+  // must hold 100 for a read. The time depends on the phase to clk alone, so two accesses at one
+  // phase must agree.
+  task automatic ack_latency(input bit write, input real phase, output real latency);
+    real first = 0.0;
+
+    for (int i = 0; i < 2; i++) begin
+      real request_time;
+
+      wait_cfg_phase(phase);
+      fork
+        begin
+          if (write) reg_write(ADDR_FRAMES, 100);
+          else reg_expect(ADDR_FRAMES, 100, "FRAMES before the resets under its read");
+        end
+        begin
+          @(posedge cfg_req);
+          request_time = $realtime;
+        end
+      join
+      latency = cfg_ack_rise_time - request_time;
+      if (i == 0) first = latency;
+      else if (latency > first + 0.01 || latency < first - 0.01)
+        fail($sformatf("testbench error: two accesses at %0.1f ns to clk acknowledged after %0.1f and %0.1f ns", phase, first, latency));
+    end
+  endtask
+
+  // rst_n falls while the acknowledge of a write or a read of FRAMES crosses to cfg_clk, at 24
+  // points over the three cfg_clk cycles before cfg_ack would rise with 2 ns pulses, then at four
+  // points with pulses of 10 to 40 ns. Each request rises at one of three phases to clk, for which
+  // the undisturbed time to cfg_ack is measured first. The request must be taken again after the
+  // clear and complete on the reset values, so the write reads back its value and the read returns
+  // the reset value 4, never the value from before the reset. Last, a write request still held
+  // high through a reset that falls after its acknowledge must be taken again.
+  task automatic reset_under_acknowledge();
+    localparam int  POINTS = 24;
+    localparam int  PHASES = 3;
+    localparam real STEP_NS = 2.5;
+    real widths [4] = '{10.0, 20.0, 30.0, 40.0};
+    real phases [PHASES] = '{0.7, 3.5, 6.3};  // ns from a clk edge to the cfg_clk edge before cfg_req rises
+
+    for (int kind = 0; kind < 2; kind++) begin
+      bit    write = kind == 0;
+      string access = write ? "write" : "read";
+      real   latency [PHASES];
+
+      if (!write) reg_write(ADDR_FRAMES, 100);
+      foreach (phases[i]) ack_latency(write, phases[i], latency[i]);
+
+      for (int point = 0; point < POINTS + 4; point++) begin
+        int          phase = point % PHASES;
+        real         lead = 0.4 + STEP_NS * (point < POINTS ? point : 5 * (point - POINTS) + 3);
+        real         width = point < POINTS ? 2.0 : widths[point - POINTS];
+        logic [31:0] stored = 100 + point;
+        logic [31:0] value;
+        bit          done;
+        string       label;
+
+        if (!write) reg_write(ADDR_FRAMES, stored);
+        wait_cfg_phase(phases[phase]);
+        fork
+          cfg_access(write, ADDR_FRAMES, stored, value, done);
+          begin
+            @(posedge cfg_req);
+            #(latency[phase] - lead);
+            core_reset_assert();
+            #(width);
+            rst_n = 1'b1;
+          end
+        join
+
+        label = $sformatf("%s of FRAMES at %0.1f ns to clk with rst_n low for %0.1f ns from %0.1f ns before cfg_ack would rise",
+                          access, phases[phase], width, lead);
+        if (done && cfg_ack_rise_time < rst_fall_time)
+          fail($sformatf("testbench error: %s: cfg_ack rose %0.1f ns before rst_n fell", label, rst_fall_time - cfg_ack_rise_time));
+        else if (done && cfg_ack_rise_release <= CLEAR_CYCLES)
+          fail($sformatf("%s: cfg_ack rose %0.1f ns after rst_n fell, before the clear ended", label, cfg_ack_rise_time - rst_fall_time));
+
+        if (write) begin
+          reg_expect(ADDR_FRAMES, stored, label);
+          frames_model = int'(stored);
+        end
+        else begin
+          if (done && value !== 4) fail($sformatf("%s: the read returns %0d, not the reset value 4", label, value));
+          reg_expect(ADDR_FRAMES, 4, "FRAMES after a reset under its read");
+        end
+        wait_ready();
+      end
+
+      $display("core reset: %0d resets under the acknowledge of a %s of FRAMES, cfg_ack %0.1f, %0.1f and %0.1f ns after cfg_req when undisturbed",
+               POINTS + 4, access, latency[0], latency[1], latency[2]);
+    end
+
+    // request held through the reset
+    begin
+      int waited = 0;
+
+      do @(posedge cfg_clk); while (cfg_ack);
+      #1.0;
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = ADDR_FRAMES;
+      cfg_wdata = 200;
+      @(posedge cfg_ack);
+      #1.7;
+      core_reset_assert();
+      #2.0;
+      rst_n = 1'b1;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (!cfg_ack && waited < CFG_WAIT_LIMIT);
+      if (!cfg_ack) fail("a write request held through rst_n after its acknowledge was never acknowledged again");
+      #1.0;
+      cfg_req = 1'b0;
+      reg_expect(ADDR_FRAMES, 200, "FRAMES held through rst_n after its acknowledge");
+      frames_model = 200;
     end
   endtask
 
