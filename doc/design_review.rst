@@ -169,8 +169,9 @@ settled in the specification (Enza-VOX interface) and given a bench case.
 Changes after the plan
 ----------------------
 
-Four changes made while the RTL was written or closed alter the plan's timing.
-Each was worked through the same way, with the case that would break it.
+Five changes made while the RTL was written or closed alter the plan's timing
+or its resets. Each was worked through the same way, with the case that would
+break it.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,18 @@ Each was worked through the same way, with the case that would break it.
        same data.
      - bench ``geometry``, ``corners``, ``workload``; ``signoff`` equiv and
        rtl on the next full run
+   * - DR-22
+     - high
+     - The bridge's clk-side acknowledge was cleared by the core reset, but its
+       cfg_clk synchronizer and ``cfg_ack`` only by the configuration reset.
+       When ``rst_n`` fell in the last two ``cfg_clk`` cycles before
+       ``cfg_ack``, the acknowledge already in the synchronizer reached the
+       port during the reset. The write, applied before the reset, was then
+       reset and lost, and a read returned its value from before the reset.
+     - ``rst_n`` has a second ``vox_reset_sync`` on ``cfg_clk``, which clears
+       the acknowledge synchronizer and ``cfg_ack`` together with the
+       configuration reset. The request keeps only the configuration reset,
+       so a request still high is taken again after the clear.
+     - bench ``core_reset`` (resets swept over the acknowledge of a write and
+       a read) and ``cfg_reset``; ``signoff`` crossings, equiv and rtl on
+       release 1.2's run
