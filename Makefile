@@ -84,7 +84,9 @@ ECO_RUN = $(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 	$(ORFS) run ECO_INPUT=$(1) ECO_STEM=$(2) ECO_ESTIMATE_MARGIN=$(3) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
 
-eco: $(ECO_ODB)
+PORT_NETS_ODB := $(RESULTS)/5_6_port_nets.odb
+
+eco: $(PORT_NETS_ODB)
 
 $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 	rm -f $@
@@ -94,6 +96,13 @@ $(ECO_ROUND1): $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl
 $(ECO_ODB): $(ECO_ROUND1)
 	rm -f $@
 	$(call ECO_RUN,5_4_eco.odb,5_5_eco,0.35)
+	test -s $@
+
+# Nets left with a port's name by the ECO's port buffers are renamed
+# (flow/port_nets.tcl).
+$(PORT_NETS_ODB): $(ECO_ODB) flow/port_nets.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_nets.tcl RUN_LOG_NAME_STEM=5_6_port_nets
 	test -s $@
 	cp $@ $(RESULTS)/5_route.odb
 

@@ -2,7 +2,9 @@
 # KLayout's M2.b (Metal2 space or notch, 0.21 um) found one marker on FP7's
 # final layout where the router's own check passed: a 5 nm jog between the
 # via stack on a cell pin and the wire leaving it. The nets listed are routed
-# again on the second ECO round's database.
+# again on the second ECO round's database. Release 1.1's build (0fd5348) ran
+# this as its 5_6_reroute stage. The net belongs to that layout's netlist, so
+# the flow of release 1.2 does not run it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco.odb 5_route.sdc
 
