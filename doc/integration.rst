@@ -9,32 +9,36 @@ Liberty models. What the ports do is given in the interface note (Enza-VOX
 interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
-Release 1.1 is signed off: FP11, one ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of its commit, built the block to GDS, wrote these
-views and gave SIGNOFF PASS (README, Release 1.1). Every figure in this note
-names the run that gave it, and all of them come from FP11: the outline, pins
-and supplies from its LEF and final DEF, the Liberty arcs, pin loads, clock
-pin slews and model accuracy from its views (``make views-figures`` on
-them, kept as ``runs/fp11_views_figures.txt``), the clock arrivals and scan
+Release 1.2 is the current release. Its RTL differs from release 1.1's in
+the register bridge, whose acknowledge synchronizer and ``cfg_ack`` a core
+reset now also clears (Resets). FP14 built it: ``make final NUM_CORES=12``
+from a clean clone of 36ec10f, then ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=12`` in the same clone at 230892f. The second command ran again
+only the stage that renames port-named nets and the steps after it, and
+wrote the final layout and these views. The release run of sign-off is given
+in the README.
+
+Every figure in this note names the run that gave it. The outline, pins and
+supplies come from FP14's LEF and final DEF, the Liberty arcs, pin loads,
+clock pin slews and model accuracy from its views (``make views-figures`` on
+them, kept as ``runs/fp14_views_figures.txt``), the clock arrivals and scan
 chains from its own checks and flow log, and power, IR drop, slack, shift
-slack, DRC, LVS, electrical and clock checks from its ``signoff`` run.
-FP11's final database is byte for byte the one of FP9, an earlier build of
-the same flow on another machine, and ``make views-figures`` gave the same
-report on both runs' views but for the line that names their folder. The
-driver table under Model accuracy comes from runs of the compare on FP9's
-database and slow model with other driving cells. Only the figures of
-release 1.0's models name FP6, whose views were written the old way and read
-the block better than it is (Model accuracy). FP9's LEF was byte for byte
-the one of FP7, whose pins had release 1.0's places, shape for shape.
+slack, DRC, LVS, electrical and clock checks from its ``signoff`` run. The
+outline, pin places and straps are those of release 1.1 (FP11). The driver
+table under Model accuracy was made on release 1.1's layout, with runs of
+the compare on FP9's database and slow model and other driving cells. FP9's
+final database is byte for byte the one of FP11, which built release 1.1.
+Only the figures of release 1.0's models name FP6, whose views were written
+the old way and read the block better than it is (Model accuracy).
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final routed database. They
 are build products and are not kept in the repository, so the chip takes them
-from a build of the commit it integrates. A clean build of the release commit
-repeats FP11's databases (README, Release 1.1), so its views carry this
-note's figures.
+from a build of the commit it integrates. The figures of the views in this
+note are those of FP14's. Release 1.2 has been built only once, so it has not
+been shown that another build of its commit repeats FP14's databases.
 
 ======================== ==================================================================
 view                     content
@@ -63,7 +67,7 @@ Outline
 -------
 
 The outline was fixed at the RTL freeze and sign-off holds the die area to it.
-The values below are read from FP11's LEF and final DEF.
+The values below are read from FP14's LEF and final DEF.
 
 ========================== =====================================================
 item                       value
@@ -89,7 +93,7 @@ Signal pins are 0.20 x 0.72 um shapes at the die edge, on Metal3 on the west
 and east edges and on Metal2 on the south and north edges. Within a group the
 pins follow the order given, bit 0 first, from south to north on the vertical
 edges and from west to east on the horizontal ones. Positions are pin centres
-along the edge, read from FP11's LEF.
+along the edge, read from FP14's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -154,13 +158,13 @@ register and geometry groups and the north scan group by one site between
 two passes of release 1.0), so the chip must take the sites from the LEF of
 the release it integrates.
 
-FP11's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
+FP14's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
 the other 253 signal pins as ``USE SIGNAL``. Both clocks are clocks in the
 Liberty models as well, which is what the chip's timing reads.
 
 The SRAMs, whose pins are all on one long edge, are placed unmirrored (N)
 in banks 0 to 3 and mirrored about the horizontal axis (FS) in banks 4 to 7
-(FP11's final DEF): banks 0 and 1 face the upper channel, 2 to 5 the central
+(FP14's final DEF): banks 0 and 1 face the upper channel, 2 to 5 the central
 band and 6 and 7 the lower channel.
 
 Supplies
@@ -170,7 +174,7 @@ The block's grid has Metal1 rails under the rows, Metal5 straps across the
 SRAMs' Metal4 supply bars, and TopMetal1 straps up the whole core. The
 TopMetal1 straps are the supply pins. The SRAMs' periphery and array supplies
 (``VDD!``, ``VDDARRAY!``) both join VDD inside the block, so the chip sees one
-rail pair. The straps below are read from FP11's LEF.
+rail pair. The straps below are read from FP14's LEF.
 
 ========== ========== ============ ============ ====================== =======
 rail       layer      width (um)   pitch (um)   first and last centre  count
@@ -205,15 +209,15 @@ each strap between two TopMetal2 crossings comes on top of it.
 ====================================== ================ ===================
 item                                   value            source
 ====================================== ================ ===================
-power, typical corner (1.20 V, 25 C)   66.9 mW          FP11, ``signoff`` power
-worst static drop, either rail         1.52 mV (0.13%)  FP11, ``signoff`` ir
+power, typical corner (1.20 V, 25 C)   67.0 mW          FP14, ``signoff`` power
+worst static drop, either rail         2.69 mV (0.22%)  FP14, ``signoff`` ir
 block limit on each rail               3% (36 mV)       specification
 ====================================== ================ ===================
 
 The power figure takes its activity from the testbench's workload on the
 final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 56 mA on
 each rail, or about 1.7 mA a strap. If the chip holds the same 3% from its
-supply pads to the block's cells, about 34 mV of it is left for the chip's
+supply pads to the block's cells, about 33 mV of it is left for the chip's
 grid. Current density in the block's grid was not judged.
 
 Clocks
@@ -251,48 +255,49 @@ is what the Liberty models give as the clock-tree path of each clock pin.
      - fast
      - run
    * - clk, mean arrival at its 8,135 registers
-     - 2.79
-     - 1.24
-     - FP11, ``make clock-skew``
+     - 2.90
+     - 1.28
+     - FP14, ``make clock-skew``
    * - clk, earliest to latest register
-     - 2.30 to 3.13
-     - 1.02 to 1.44
-     - FP11, ``make clock-skew``
-   * - clk, its 166 port registers from the mean
-     - -0.09 to +0.18
-     - -0.05 to +0.11
-     - FP11, ``make clock-skew``
+     - 2.28 to 3.18
+     - 1.00 to 1.46
+     - FP14, ``make clock-skew``
+   * - clk, its 165 port registers from the mean
+     - -0.03 to +0.19
+     - -0.01 to +0.12
+     - FP14, ``make clock-skew``
    * - clk, SRAM clock pins
-     - 2.45 to 3.06
-     - 1.09 to 1.32
-     - FP11, ``make clock-skew``
+     - 2.54 to 3.19
+     - 1.15 to 1.39
+     - FP14, ``make clock-skew``
    * - clk, Liberty clock-tree path (min to max)
-     - 2.02 to 2.94
-     - 0.92 to 1.39
-     - FP11 views
+     - 1.97 to 2.99
+     - 0.90 to 1.40
+     - FP14 views
    * - cfg_clk, Liberty clock-tree path (min to max)
-     - 0.41 to 0.43
+     - 0.41 to 0.42
      - 0.17 to 0.19
-     - FP11 views
+     - FP14 views
 
 The arrivals are taken on the flow's extraction of the routed block at
 sign-off's capacitance factor for each corner. The latest SRAM clock pins are
-bank 4's, 0.26 ns after the mean at the slow corner. The mean insertion delay
+bank 4's, 0.29 ns after the mean at the slow corner. The mean insertion delay
 at the slow corner was 2.61 ns after the clock tree (C5), 2.82 to 2.90 ns on
-the routed blocks of release 1.0 and 2.79 ns in FP11, so a chip that balances
-against an early abstract must expect it to move. The typical model's
-clock-tree path is 1.32 to 1.96 ns; no register arrival was taken at the
-typical corner. The 78 clock gates (``sg13g2_slgcp_1`` in FP11's netlist,
-test enable from ``scan_en``) stop parts of the core tree when idle, and the
-SRAM clocks are never gated.
+the routed blocks of release 1.0, 2.79 ns in FP11 (release 1.1) and 2.90 ns
+in FP14, so a chip that balances against an early abstract must expect it to
+move. The typical model's clock-tree path is 1.29 to 1.98 ns (FP14 views).
+No register arrival was taken at the typical corner. The 78 clock gates
+(``sg13g2_slgcp_1`` in FP14's netlist, test enable from ``scan_en``) stop
+parts of the core tree when idle, and the SRAM clocks are never gated.
 
-The slew at the registers' clock pins is at most 81.4 ps (FP11, ``signoff``
-clocks, which counts the 8,198 register sinks). The SRAMs' clock pins are
-not among those sinks: on the flow's extraction at slow, bank 3's ``A_CLK``
-and ``B_CLK`` read 0.161 ns, where one ``sg13g2_buf_16`` drives them and
-bank 1's ``A_CLK`` over 0.157 pF of wire (``make clock-skew``), inside the
-macro's own limit of 0.595 ns (``signoff`` electrical) but over the 150 ps
-that the block holds its registers' clock pins to.
+The slew at the registers' clock pins is at most 67.1 ps at the typical
+corner (FP14, ``signoff`` clocks, which counts the 8,200 register sinks).
+The SRAMs' clock pins are not among those sinks. On the flow's extraction at
+slow, no clock pin of a register or an SRAM reads more than 0.120 ns, the
+worst being bank 6's ``B_CLK`` (FP14, ``make clock-skew``). That is within
+the 150 ps that the block holds its registers' clock pins to and the
+macro's own limit of 0.595 ns (``signoff`` electrical). In release 1.1
+(FP11) two SRAM clock pins of bank 3 read 0.161 ns.
 
 Resets
 ------
@@ -384,7 +389,7 @@ closed with an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
      - 10.0
 
 The Liberty models give the same ports as arcs from the clock pin. The table
-holds the worst value of each group, read from every arc of FP11's
+holds the worst value of each group, read from every arc of FP14's
 ``enza_vox_slow.lib``, ``enza_vox_typ.lib`` and ``enza_vox_fast.lib``.
 Clock-to-output is taken at 15 fF. A negative setup means the data may
 arrive after the clock edge at the pin, because the block's registers are
@@ -402,65 +407,66 @@ delay and recovery check (Resets in the chip's constraints, below).
      - fast
    * - ``det_valid``, ``det_data``
      - setup, hold
-     - -1.116, 1.871
-     - -0.768, 1.223
-     - -0.592, 0.886
+     - -1.096, 1.960
+     - -0.776, 1.288
+     - -0.609, 0.929
    * - ``det_ready``
      - clock to output
-     - 3.847 to 3.937
-     - 2.416 to 2.478
-     - 1.651 to 1.679
+     - 3.244 to 3.257
+     - 2.077 to 2.086
+     - 1.446 to 1.450
    * - ``geo_valid``, ``geo_data``
      - setup, hold
-     - -0.822, 1.866
-     - -0.611, 1.241
-     - -0.503, 0.902
+     - -0.945, 1.844
+     - -0.694, 1.225
+     - -0.560, 0.899
    * - ``geo_ready``
      - clock to output
-     - 4.615 to 4.831
-     - 2.843 to 2.992
-     - 1.901 to 1.975
+     - 3.880 to 3.973
+     - 2.444 to 2.507
+     - 1.677 to 1.706
    * - ``vox_ready``
      - setup, hold
-     - 0.958, 1.838
-     - 0.460, 1.213
-     - 0.165, 0.890
+     - 0.732, 1.937
+     - 0.357, 1.277
+     - 0.095, 0.933
    * - ``vox_valid``, ``vox_data``
      - clock to output
-     - 3.029 to 3.587
-     - 1.940 to 2.262
-     - 1.354 to 1.542
+     - 3.135 to 3.826
+     - 2.010 to 2.402
+     - 1.398 to 1.626
    * - ``cfg_req``
      - setup, hold
-     - 1.775, -0.026
-     - 1.077, -0.013
-     - 0.715, 0.000
+     - 1.755, -0.070
+     - 1.069, -0.035
+     - 0.704, -0.011
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]``
      - setup, hold
-     - 0.333, -0.029
-     - 0.195, -0.005
-     - 0.109, 0.004
+     - 0.313, -0.033
+     - 0.184, -0.011
+     - 0.102, -0.004
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output
-     - 0.925 to 1.741
-     - 0.575 to 1.026
-     - 0.380 to 0.630
+     - 0.906 to 1.732
+     - 0.569 to 1.019
+     - 0.381 to 0.624
    * - ``rst_n``
      - bound (release)
-     - 0.482
-     - 0.287
-     - 0.181
+     - 0.518
+     - 0.318
+     - 0.211
    * - ``cfg_rst_n``
      - bound (release)
-     - 0.491
-     - 0.290
-     - 0.183
+     - 0.440
+     - 0.262
+     - 0.167
 
 Notes on the models:
 
-- Input pins load 0.043 pF or less at slow, except ``test_mode``
-  (0.290 pF), ``clk`` (0.242 pF), ``scan_en`` (0.142 pF) and ``rst_n``
-  (0.057 pF).
+- Input pins load 0.041 pF or less at slow, except ``test_mode``
+  (0.372 pF), ``clk`` (0.266 pF), ``scan_en`` (0.146 pF), ``rst_n``
+  (0.103 pF) and nine bits of ``det_data`` (0.044 to 0.062 pF, bits 28, 30,
+  33 to 36 and 38 to 40).
 - ``cfg_wdata[31:16]``, ``geo_data[31:24]`` and ``det_data[54]`` are not
   read and have no arcs (Enza-VOX interface, Detection beat, Geometry packet
   and Register port).
@@ -498,21 +504,22 @@ at the same corner, with the block on the flow's extraction at sign-off's
 capacitance factor and the SDC's driving cells on both sides. Both sides
 count the port delays from the clock edge at the pin. It fails on any port
 whose model slack is more than 20 ps better or 0.1 ns worse than the flat
-slack. In FP11 it passed at every corner:
+slack. In FP14 it passed at every corner:
 
 ========== ================================ ================================
 corner     most optimistic (model - flat)   most pessimistic
 ========== ================================ ================================
-slow       +0.009 ns, ``scan_out[6]`` setup -0.008 ns, ``scan_out[6]`` hold
-typical    +0.009 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
+slow       +0.009 ns, ``scan_out[6]`` setup -0.007 ns, ``scan_out[6]`` hold
+typical    +0.009 ns, ``scan_out[6]`` setup -0.008 ns, ``scan_out[6]`` hold
 fast       +0.010 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
 ========== ================================ ================================
 
-The 10 ps on ``scan_out[6]`` comes from its long port net (the model gives
-the pin 0.261 pF), which the clock-to-output table takes as a lumped load. Release 1.0's models, written
-straight from ``write_timing_model``, were up to 0.253 ns of setup and
-0.237 ns of hold optimistic on the inputs at slow and 2.825 ns on the
-``rst_n`` bound (FP6), and the same check fails on them (26 items at slow).
+The 10 ps on ``scan_out[6]`` comes from its long port net (FP14's slow model
+gives the pin 0.3115 pF), which the clock-to-output table takes as a lumped
+load. Release 1.0's models, written straight from ``write_timing_model``,
+were up to 0.253 ns of setup and 0.237 ns of hold optimistic on the inputs at
+slow and 2.825 ns on the ``rst_n`` bound (FP6), and the same check fails on
+them (26 items at slow).
 The causes, each corrected in the way the models are now written:
 
 - ``write_timing_model`` sets the SDC's derates aside while it times the
@@ -532,9 +539,10 @@ The causes, each corrected in the way the models are now written:
 The models are therefore exact for a chip that drives every input as the
 block's SDC does, with an ``sg13g2_buf_4`` beside the pin. The clock pin's
 slew shapes the block's first clock stage, which fixed arcs cannot follow.
-With FP9's database (the same as FP11's) and slow model, and another driver on both sides, the
-model read the block this much better than flat timing (the larger of
-setup and hold):
+The error with other drivers was measured on release 1.1's layout and not
+again on release 1.2. With FP9's database and slow model (the same as
+FP11's) and another driver on both sides, the model read the block this much
+better than flat timing (the larger of setup and hold):
 
 ================================= ===================
 driver                            worst optimism, slow
@@ -550,13 +558,13 @@ driver                            worst optimism, slow
 A chip that drives the pins otherwise must change ``set_driving_cell`` in
 ``flow/enza_vox.sdc`` and write the views again, or time the block flat from
 ``enza_vox.v`` and the SPEF of each corner, as sign-off does. The clock pin
-slews that the models assume are, at FP11's pins in flat timing:
+slews that the models assume are, at FP14's pins in flat timing:
 
 =========== ====================== ====================== ======================
 pin         slow (rise, fall)      typical                fast
 =========== ====================== ====================== ======================
-``clk``     0.391, 0.323 ns        0.224, 0.172 ns        0.121, 0.094 ns
-``cfg_clk`` 0.088, 0.073 ns        0.055, 0.045 ns        0.036, 0.029 ns
+``clk``     0.430, 0.355 ns        0.249, 0.191 ns        0.136, 0.107 ns
+``cfg_clk`` 0.086, 0.072 ns        0.054, 0.044 ns        0.035, 0.029 ns
 =========== ====================== ====================== ======================
 
 Scan
@@ -570,25 +578,28 @@ data between ``scan_in[k]`` and ``scan_out[k]``.
 ============ ========= ====================== ===========================
 chain        clock     flops                  run
 ============ ========= ====================== ===========================
-0 to 5       clk       1,162 each             FP11, global placement log
-6            clk       1,163                  FP11, global placement log
-7            cfg_clk   63                     FP11, global placement log
-all          both      8,198                  FP11, global placement log
+0 to 5       clk       1,162 each             FP14, global placement log
+6            clk       1,163                  FP14, global placement log
+7            cfg_clk   65                     FP14, global placement log
+all          both      8,200                  FP14, global placement log
 ============ ========= ====================== ===========================
 
-The lengths are those that the stitching reported in FP11's global placement,
-and the same as in every pass of release 1.0. The project's scan shift check
-found the same lengths and 8,198 scan flops in FP11's final netlist.
+The lengths are those that the stitching reported in FP14's global placement.
+Chain 7 has two flops more than in releases 1.0 and 1.1 (63 in FP11). They
+are the two stages of the core reset's synchronizer on ``cfg_clk``. The
+project's scan shift check found the same lengths and 8,200 scan flops in
+FP14's final netlist.
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns
 (25 MHz), so a full load takes 1,163 edges, or 46.5 us. The tester holds
 ``rst_n`` and ``cfg_rst_n`` high and steady through shift, since
 ``test_mode`` routes them to the flops directly. The phase between the two
 clocks is free. In the shift SDC every port has 10 ns outside the block, in
-and out, against its chain's clock. In FP11 shift met setup at every corner
-with +23.91 ns at worst (slow) and hold with +0.050 ns at worst (fast), as
-``signoff`` slack reads it. A simulation of FP11's final netlist moved a
-pattern through each chain in exactly its length (``make scan-shift``).
+and out, against its chain's clock. In FP14 shift met setup at every corner
+with +23.83 ns at worst (slow), recovery with +22.16 ns at worst (slow) and
+hold with +0.030 ns at worst (fast), as ``signoff`` slack reads them. A
+simulation of FP14's final netlist moved a pattern through each chain in
+exactly its length (``make scan-shift``).
 
 In functional use the chip ties ``scan_en`` and ``test_mode`` low. ``scan_in``
 may be tied either way, and ``scan_out`` carries no information.
@@ -628,32 +639,30 @@ against the block's own shapes.
 The LEF carries no antenna data. The chip's router cannot see the gate area
 behind the block's inputs or the diffusion of its outputs, so the chip's
 antenna check must run on the merged GDS. Every switching port has its own
-buffer inside the block (FP11, ``signoff`` electrical).
+buffer inside the block (FP14, ``signoff`` electrical).
 
 Open items and limitations
 --------------------------
 
-FP11's release run of ``signoff`` found nothing open in the block: setup
-+0.134 ns at the slow corner, hold +0.050 ns at worst (fast), clock pin slew
-81.4 ps at worst at the registers, no electrical miss, and DRC (the main rules of the kit's deck), LVS,
-antennas and routing clean. The run of the kit's extra DRC rules on FP11's
-layout beside it is given in the README (Release 1.1).
+FP14's release run of ``signoff`` read setup +0.376 ns at the slow corner,
+hold +0.030 ns at worst (fast) and a clock pin slew of 67.1 ps at worst at
+the registers. It found no electrical miss, and DRC (the main rules of the
+kit's deck), LVS, antennas and routing were clean. The verdict of that run,
+and the run of the kit's extra DRC rules beside it, are given in the README.
 ``signoff/pending`` is empty. What the chip must still allow for:
 
-- The models are exact only for an ``sg13g2_buf_4`` driving each input, and
-  read the block up to 0.218 ns better with ``sg13g2_buf_1`` drivers (Model
-  accuracy).
+- The models are exact only for an ``sg13g2_buf_4`` driving each input. On
+  release 1.1's layout they read the block up to 0.218 ns better with
+  ``sg13g2_buf_1`` drivers (FP9, Model accuracy), and this was not measured
+  again on release 1.2.
 - Release 1.0's Liberty models read the inputs up to 0.25 ns of setup and
   0.24 ns of hold optimistic at the slow corner against flat timing, and the
   resets' bound optimistic too (Model accuracy). A chip that integrated
-  release 1.0 must take release 1.1's views.
-- The block's setup margin at the slow corner is 0.134 ns, on the update
-  file's drain select (``fire_bank[10]`` from ``gen_drain[0].chosen[8]``),
-  then +0.182 ns from lane 1's key into the update file's entries, all
-  between registers inside the block.
-- Two SRAM clock pins read 0.161 ns of slew at slow on the flow's
-  extraction, over the 150 ps of the registers' clock pins and inside the
-  macro's limit (Clocks).
+  release 1.0 must take release 1.2's views.
+- The block's setup margin at the slow corner is 0.376 ns, on lane 1's path
+  from ``l3_set`` to ``l4_in_grid``, between registers inside the block
+  (FP14, ``signoff`` slack). The lanes' key registers reach the update
+  file's entries with +0.500 ns (FP14, ``make requirement9``).
 
 Limitations that no open item covers:
 

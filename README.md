@@ -11,66 +11,117 @@ its height layer. The block is one flat IHP SG13G2 hard macro, timed at
 
 ![Routed layout](runs/routed.png)
 
-The picture is drawn from FP9's final database (`runs/`), which FP11, the
-release run, built again byte for byte: the eight SRAMs in two columns
-on the east side, banks 0 and 1 facing the upper channel, 6 and 7 the lower
-one and 2 to 5 the central band, the logic in the west region and the
-central band, Metal2 to Metal5 and the TopMetal1 straps of the grid.
+The picture is drawn from FP14's final database (`runs/`), the build of
+release 1.2: the eight SRAMs in two columns on the east side, banks 0 and 1
+facing the upper channel, 6 and 7 the lower one and 2 to 5 the central band,
+the logic in the west region and the central band, Metal2 to Metal5 and the
+TopMetal1 straps of the grid.
 
 ## Status
 
-Release 1.1 is the signed-off release. FP11, one `make signoff
-SIGNOFF_FLAGS=--release NUM_CORES=8` from a clean checkout of 0fd5348 with an
-empty `HOME`, built the block to GDS, wrote the views and compared them with
-flat timing, and gave **SIGNOFF PASS** with 29 passed (the lock check is not
-applicable in a clone with no locked copy beside it); the project's own
-checks passed. FP12, the same command in a second clone that could see seven
-cores instead of eight, built the same databases, byte for byte, and FP9, a
-build of the same flow inputs (7bfc436) on another machine, the same final
-database. FP13, the same command from a clean clone of 781a9f6 (the same
-flow inputs) on a third machine, built the same databases again, gave the
-same figures and SIGNOFF PASS (record `runs/fp13_release_drc.rst`). The
-drc run with the kit's extra rules that `make signoff` starts beside the
-release run had not ended in FP11 or FP12 when this release landed, nor in
-FP13 when its record was written (open items). The commits after 0fd5348 change only records,
-documents and the layout picture. The record is
-`runs/fp11_fp12_release_run.rst`. `signoff/pending` is empty.
+Release 1.2 is the current release. It changes the RTL of release 1.1 by
+DR-22 (the register acknowledge is now cleared by the core reset), so the
+block was laid out again. FP14 ran `make final NUM_CORES=12` from a clean
+clone of 36ec10f with an empty `HOME`, then `make signoff
+SIGNOFF_FLAGS=--release NUM_CORES=12` in the same clone at 230892f, whose
+flow adds only the stage that renames a port-named net. The views passed
+their comparison with flat timing at every corner, and every check of the
+release run of `signoff` passed but record, which compares the main figures
+with `runs/signoff.csv`, written on FP6's database: the new layout moved
+setup slack and the exception counts. The record was written again from
+FP14 (`signoff run ... --record`), and the release run of `signoff` is being
+run again against it; until its verdict is in the record, release 1.2 is
+not signed off. The project's own checks passed. The drc run with the kit's
+extra rules had written no marker in seven of its nine parts (front, back,
+wells, extra1, extra2, extra3, extra5) at 14:30, with extra0 and extra4
+still running. The record is `runs/fp14_release_run.rst`.
+`signoff/pending` is empty.
 
 RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, recorded in
-`doc/design_review.rst` and in the run records. One change has been made
+`doc/design_review.rst` and in the run records. Two changes have been made
 since: DR-21 gives each geometry set's origin words a clock gate of their
-own, after FP2's clock-slew miss on that gated tree. Release 1.1 did not
-change the RTL.
+own, after FP2's clock-slew miss on that gated tree, and DR-22 (release 1.2)
+clears the register bridge's acknowledge synchronizer and `cfg_ack` with the
+core reset, after a core reset was found to let an acknowledge through and
+lose the write.
 
 The block is flat, so the timing that `signoff` reports is the flat timing
 of the whole macro: there is no lower level whose views it would combine.
-The table gives release 1.1's figures, from FP11.
+The table gives release 1.2's figures, from FP14.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
-| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.134 ns at slow (+1.785 ns typical, +2.132 ns fast), on the update file's drain select; global route +0.22 ns, routed before the ECO -0.090 ns; release 1.0 (FP6) +0.097 ns | FP11, `signoff` slack |
-| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.050 ns at worst (fast corner) | FP11, `signoff` slack |
-| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; reset synchronisers | FP11, `signoff` crossings |
-| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner; `rst_n` recovery +0.765 ns at slow | FP11, `signoff` sdc and slack |
-| port registers near the mean clock arrival | within 0.5 ns | -0.089 to +0.181 ns at slow, -0.045 to +0.114 ns at fast | FP11, `make clock-skew` |
-| clock pins | slew within 150 ps | worst 81.4 ps at the registers; mean insertion 2.792 and 1.239 ns at slow and fast. Bank 3's two SRAM clock pins read 0.161 ns at slow on the flow's extraction, which `signoff` does not count (open items) | FP11, `signoff` clocks, `make clock-skew` |
-| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 63) shift in exactly their length; shift setup +23.91 ns; 78 clock gates | FP11, `make scan-shift`, `signoff` slack |
-| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP11, `signoff` goals |
-| utilization, cells and macros over the core | | 59.7% (84,324 placed cells and the eight SRAMs) | FP11, `signoff` placement |
-| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP11, `signoff` routing |
-| static IR drop within 3% per rail | 3% | 1.52 mV (0.13%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP11, `signoff` ir |
-| power | | 66.9 mW at the typical corner on the workload | FP11, `signoff` power |
-| routing, DRC, LVS, antennas | clean | clean, DRC with the kit's main rules; the extra rules' run on this layout had not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP11, `signoff` routing, antenna, lvs and drc |
-| Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 10 ps optimistic, 9 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP11, `make views-compare` |
-| a build that repeats | same layout from the same commit | FP11 and FP12 (8 and 7 cores seen, two paths): every database byte-identical; FP9 on another machine: the same databases but the global route's, which differs and routes to the same result | FP9, FP11, FP12 |
-| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP11, `signoff` bench |
+| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.376 ns at slow (+1.736 ns typical, +2.111 ns fast), on lane 1's fourth stage (`l3_set` to `l4_in_grid`); global route -0.42 ns, routed before the ECO -0.060 ns; release 1.1 (FP11) +0.134 ns | FP14, `signoff` slack |
+| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.030 ns at worst (fast corner) | FP14, `signoff` slack |
+| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; each reset pin reaching only reset synchronisers, `rst_n` one on each clock | FP14, `signoff` crossings |
+| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner; `rst_n` recovery +0.668 ns at slow | FP14, `signoff` sdc and slack |
+| port registers near the mean clock arrival | within 0.5 ns | -0.030 to +0.193 ns at slow (165 port registers) | FP14, `make clock-skew` |
+| clock pins | slew within 150 ps | worst 67.1 ps at the registers; mean insertion 2.902 and 1.282 ns at slow and fast. The SRAM clock pins reach at most 0.120 ns at slow on the flow's extraction (bank 6's `B_CLK`) | FP14, `signoff` clocks, `make clock-skew` |
+| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 65) shift in exactly their length; shift setup +23.83 ns; 78 clock gates | FP14, `make scan-shift`, `signoff` slack |
+| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP14, `signoff` goals |
+| utilization, cells and macros over the core | | 59.8% (84,472 placed cells and the eight SRAMs) | FP14, `signoff` placement |
+| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP14, `signoff` routing |
+| static IR drop within 3% per rail | 3% | 2.69 mV (0.22%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP14, `signoff` ir |
+| power | | 67.0 mW at the typical corner on the workload | FP14, `signoff` power |
+| routing, DRC, LVS, antennas | clean | clean with the kit's main rules; the extra rules: seven of nine parts with no marker, extra0 and extra4 not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP14, `signoff` routing, antenna, lvs and drc |
+| Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 10 ps optimistic, 9 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP14, `make views-compare` |
+| a build that repeats | same layout from the same commit | not shown for release 1.2: FP14 is its only build at twelve threads. Release 1.1's builds repeated byte for byte at eight threads (FP11, FP12, FP13) | FP11 to FP14 |
+| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP14, `signoff` bench |
 | update file entries | 16 to 32 | 16 | |
-| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.182 ns from the lanes' key registers into the entries, bank forwards +0.300 ns and more | FP11, `make requirement9` |
-| update file's flops in one region | at most 15% of the core | 8.2% (908 flops over 558.2 x 612.4 um) | FP11, `make requirement9` |
-| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 72,080 synthesized (a pass of the size check), 84,324 placed | FP11, `signoff` size and placement |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP11, `signoff` coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the release bars, from one clean run | FP11 |
+| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.500 ns from the lanes' key registers into the entries, bank forwards +0.376 ns and more | FP14, `make requirement9` |
+| update file's flops in one region | at most 15% of the core | 8.0% (908 flops over 553.4 x 604.8 um) | FP14, `make requirement9` |
+| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 71,733 synthesized (a pass of the size check), 84,472 placed | FP14, `signoff` size and placement |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP14, `signoff` coverage |
+| sign-off | SIGNOFF PASS | every check passed but record (figures renewed from FP14); the release run again on the renewed record is open | FP14 |
+
+## Release 1.2
+
+Release 1.2 repairs the register port's behaviour under a core reset.
+Record `runs/fp14_release_run.rst`.
+
+- **The register acknowledge under a core reset (DR-22).** The bridge's
+  clk-side acknowledge was cleared by the core reset, but its `cfg_clk`
+  synchronizer and `cfg_ack` only by the configuration reset. When `rst_n`
+  fell in the last two `cfg_clk` cycles before `cfg_ack`, the acknowledge
+  already in the synchronizer reached the port during the reset, the master
+  ended the request, and the write, applied before the reset, was reset and
+  lost. `rst_n` now has a second `vox_reset_sync` on `cfg_clk`, which clears
+  the acknowledge synchronizer and `cfg_ack` with the configuration reset,
+  and a request still high is taken again after the clear. Both SDCs bound
+  `rst_n` to `cfg_clk` as they bound it to clk.
+- **A bench that sees it.** The bench's `core_reset` run sweeps `rst_n`
+  over the acknowledge of a write and of a read (24 points with 2 ns pulses
+  and four longer pulses, at three phases to clk) and checks that nothing is
+  acknowledged before the clear and that the access completes on the reset
+  values. Its register port monitor no longer allows an acknowledge for
+  66 ns after `rst_n` falls. On release 1.1's RTL the bench now fails
+  `core_reset` and `cfg_reset`.
+- **A new layout.** The flow is release 1.1's, run on twelve threads. The
+  stage that routed one net of release 1.1 again, `flow/reroute.tcl`, names
+  a net of that layout's netlist and is no longer run; it stays in the tree,
+  and the `Makefile` of 0fd5348 runs it. The ECO's scan port buffers left a
+  net named `scan_out[4]` beside the port of that name on this layout, which
+  the written netlist turned into a loop, so a stage after the second ECO
+  round, `flow/port_nets.tcl`, renames such nets.
+- **The interface specification** gives the register port's access time in
+  `cfg_clk` edges, the complete list of cycles with `geo_ready` low, and
+  what a core reset does to a request in flight, acknowledged or abandoned.
+
+Open items of release 1.2:
+
+- the release run of `signoff` on the renewed record, and the kit's extra
+  DRC rules' parts extra0 and extra4 on this layout, which had not ended;
+- fill and density, which the chip must add and check on its merged GDS;
+- the repeat of the layout: FP14 is release 1.2's only build;
+- the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
+  driver (the integration notes give the error with `sg13g2_buf_1`);
+- capture-mode test, test patterns and memory test access, which the block
+  does not have;
+- the two mutant survivors below.
+
+Bank 3's SRAM clock pins, an open item of release 1.1 at 0.161 ns of slew,
+reach 0.120 ns at most in FP14's layout.
 
 ## Release 1.1
 
@@ -88,7 +139,7 @@ Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
   only in the global route's database (1,190 bytes, with the same cells,
   places and route guides, and the same routed result). The thread count is
   part of the build: synthesis on one thread (Y1) gave 72,088 cells where
-  eight gave 72,080, so release figures are made with `NUM_CORES=8`.
+  eight gave 72,080, so release 1.1's figures were made with `NUM_CORES=8`.
 - **The drain select closed in the flow.** The placer's buffers of the update
   file and the banks move beside their driving gate instead of to the
   middle of their loads, the core reset is an eight-way tree sized by level
@@ -118,8 +169,8 @@ Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
   signoff` runs its drc check a second time beside the release run, without
   the release bars, with the main and the extra rules (862). FP7's run found
   one Metal2 notch that the router had passed (a 5 nm jog on a pin's via
-  stack); `flow/reroute.tcl` routes its net again after the second ECO
-  round. FP8's layout with that net routed again passed the full deck
+  stack); `flow/reroute.tcl` routed its net again after the second ECO
+  round, as the `5_6_reroute` stage of 0fd5348's `Makefile`. FP8's layout with that net routed again passed the full deck
   (6,462 s). In FP11 the release run's drc passed; its run with the extra
   rules had written no marker in the parts that had ended (front, back,
   wells, extra1, extra2, extra3, extra5) when this release landed, and
@@ -132,31 +183,18 @@ Records `runs/d1_g11_g12_rebuild.rst`, `runs/v1_v2_liberty_models.rst`,
   arrivals and scan chains from its checks and log, the rest from its
   `signoff` run.
 
-Open items of release 1.1:
-
-- the kit's extra DRC rules on the release layout: neither FP11's run of
-  them nor FP13's ended (FP13: extra0 and extra4 still running after 108
-  minutes, the other seven parts with no marker), so no
-  verdict of the full deck on this layout exists. On the machines of FP11
-  and FP13, where the GDS took four and five hours, these two parts outlast
-  the rest of `make signoff` by hours. The layout differs from FP8's,
-  which passed the full deck, only by the stage that routes one net again;
-- fill and density, which the chip must add and check on its merged GDS;
-- bank 3's two SRAM clock pins, at 0.161 ns of slew at slow on the flow's
-  extraction (`make clock-skew`): one `sg13g2_buf_16` drives them and bank
-  1's `A_CLK` over 0.157 pF of wire. It is inside the macro's limit of
-  0.595 ns, which `signoff` electrical checks, but over the 150 ps that the
-  registers' clock pins are held to, and `signoff`'s clocks check does not
-  count macro pins. The flow's clock-buffer ECO serves registers only;
-- the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
-  driver (0.218 ns optimistic with `sg13g2_buf_1`, integration notes);
-- capture-mode test, test patterns and memory test access, which the block
-  does not have;
-- the two mutant survivors below.
+Release 1.1 left open: the kit's full DRC deck on its layout (neither FP11's
+nor FP13's run of it ended), fill and density, bank 3's two SRAM clock pins
+at 0.161 ns of slew at slow, the models' input driver, capture-mode test and
+memory test access, and the two mutant survivors.
 
 ## Release history
 
-- **1.1** (this release; FP11 on 0fd5348): the same RTL, a flow whose
+- **1.2** (this release; FP14 on 36ec10f and 230892f): the register
+  acknowledge cleared by the core reset (DR-22), a bench that sweeps core
+  resets over the acknowledge, a new layout with +0.376 ns of setup at
+  sign-off, and a stage that renames a net left with a port's name.
+- **1.1** (FP11 on 0fd5348): the same RTL as 1.0, a flow whose
   layout repeats, the drain select closed at global route (+0.134 ns at
   sign-off), a reset tree, Liberty models that bound the block at slow,
   typical and fast with their compare in `make signoff`, the kit's full
@@ -185,7 +223,11 @@ Open items of release 1.1:
   SRAM pin). The configuration reset case checks that a request is taken
   exactly at the third `cfg_clk` edge after `cfg_rst_n` rises, as the
   interface specification (Resets) states, and catches the synchroniser's
-  first stage never reset. The two survivors are:
+  first stage never reset. The core reset case sweeps `rst_n` over the
+  acknowledge of a write and a read and fails on release 1.1's RTL. Its
+  check takes the clear as 512 cycles after `rst_n` rises, about four
+  cycles short of the block's own clear, and it runs at three phases of
+  `cfg_clk` to clk. The two survivors are:
   - the update file's drain-select register (`fire`) never reset, which
     every reset of at least two clock edges reloads with zero;
   - the copy of DR-20 not following the write of row step y, the packet's
@@ -214,16 +256,17 @@ the ECO stage (`make eco`, two rounds, each on the extraction at sign-off's
 capacitance factor of each corner: scan port buffers, clock pin buffers,
 setup by sizing, buffers for weak drivers, slew and load repair and setup
 by buffering, hold, then routing of the touched nets; the second round
-starts from the first one's routed database; then the nets that
-`flow/reroute.tcl` lists are routed again), fill and GDS, the hand-off views
+starts from the first one's routed database; then a net left with a port's
+name by the ECO's port buffers is renamed, `flow/port_nets.tcl`), fill and
+GDS, the hand-off views
 (`make views`) and their comparison with flat timing (`make
 views-compare`), the whole `signoff` run (every check, both modes, every
 corner), beside it a second `signoff` run of the drc check alone without the
 release bars, and the project's own checks. `make signoff
-SIGNOFF_FLAGS=--release` runs `signoff` with the release bars. On eight
-threads, beside FP12 on the other seven cores, FP11 took 3 h 57 min to the
-GDS (1 h 33 min of it in detailed routing), 12 minutes for the views and
-their comparison, 36 for the release run and about 15 for the own checks.
+SIGNOFF_FLAGS=--release` runs `signoff` with the release bars. On twelve
+threads FP14 took 2 h 37 min to the GDS (1 h 9 min of it in detailed
+routing), about 18 minutes for the views and their comparison, 27 for the
+release run and about 15 for the own checks.
 The drc run with the kit's extra rules took 99 minutes on release 1.0's
 layout and 108 on FP8's (FP8's machine routed the block in 42 minutes);
 on the machines of FP11 and FP13 its longest part, extra4, had not ended
@@ -244,7 +287,8 @@ This is why `make signoff` runs the drc check a second time without the
 release bars; no pending row stands for it, since no check fails.
 
 `runs/signoff.csv` holds the figures that sign-off's record check compares
-against, written by `signoff run ... --record`.
+against, written by `signoff run ... --record`, since release 1.2 on FP14's
+database.
 
 No item of `signoff/pending` is a fault of the `signoff` command itself.
 
@@ -278,7 +322,7 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make ci` | the test command: model unit tests and workload check, `signoff` lock, design, bench, mutants and coverage, the four-state run, and the flow through global placement with its checks and sign-off's early run |
 | `make model` | runs the Murphi models (outside CI, about four and a half minutes) |
 | `make bench` | the testbench through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make final` includes the ECO's two rounds and the nets routed again after them |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow's stages, in `build/orfs`; `make eco` and `make final` include the ECO's two rounds and the renaming of port-named nets after them |
 | `make place-report`, `make cts-report`, `make grt-report`, `make route-report` | timing by unit at each stage and the pictures in `runs/`; `make grt-report` also lists the update file's nets that global routing detours |
 | `make views` | the hand-off views from the routed database, with their check |
 | `make views-compare` | the Liberty models at slow, typical and fast against flat timing at the same corner; fails on a port 20 ps optimistic or 0.1 ns pessimistic |
@@ -287,5 +331,6 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make checks CHECK_ODB=... CHECK_STAGE=route` | the project's own checks on a database |
 | `make signoff` | the flow to GDS, the views and their comparison, the whole `signoff` run with a second drc run beside it, and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 
-`NUM_CORES` sets the thread count (8 by default). `build/` is where every
+`NUM_CORES` sets the thread count (8 by default; release 1.2 was built with
+12). `build/` is where every
 tool writes. It may be a link to a larger disk.
