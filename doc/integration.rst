@@ -15,8 +15,9 @@ reset now also clears (Resets). FP14 built it: ``make final NUM_CORES=12``
 from a clean clone of 36ec10f, then ``make signoff SIGNOFF_FLAGS=--release
 NUM_CORES=12`` in the same clone at 230892f. The second command ran again
 only the stage that renames port-named nets and the steps after it, and
-wrote the final layout and these views. The release run of sign-off is given
-in the README.
+wrote the final layout and these views. The release run of sign-off, run
+again on the record renewed from FP14, gave SIGNOFF PASS (README, Release
+1.2).
 
 Every figure in this note names the run that gave it. The outline, pins and
 supplies come from FP14's LEF and final DEF, the Liberty arcs, pin loads,

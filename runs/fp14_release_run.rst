@@ -103,8 +103,19 @@ exceptions, and the new layout has 0.279 ns more setup slack than FP6. The recor
 on FP14's database with ``signoff run signoff/enza_vox.toml --only
 bench,size,placement,routing,power,ir,slack,constrained,exceptions
 --record``, and the release run of ``signoff`` was run again on its own.
-That run had not ended when this record was written, so release 1.2 has no
-SIGNOFF PASS yet.
+It ran from 14:39 in the same clone at 85c3985 (records only after
+230892f) and ended:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1342 s
+   PASS  drc          3 of 3 items passed, 1368 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS enza_vox: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so the lock check was
+not applicable.
 
 The figures of ``report.json``: setup +0.376101 ns at slow (+1.735811
 typical, +2.110552 fast) on lane 1's ``l3_set`` to ``l4_in_grid``, hold

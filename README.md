@@ -19,7 +19,7 @@ TopMetal1 straps of the grid.
 
 ## Status
 
-Release 1.2 is the current release. It changes the RTL of release 1.1 by
+Release 1.2 is the signed-off release. It changes the RTL of release 1.1 by
 DR-22 (the register acknowledge is now cleared by the core reset), so the
 block was laid out again. FP14 ran `make final NUM_CORES=12` from a clean
 clone of 36ec10f with an empty `HOME`, then `make signoff
@@ -29,9 +29,10 @@ their comparison with flat timing at every corner, and every check of the
 release run of `signoff` passed but record, which compares the main figures
 with `runs/signoff.csv`, written on FP6's database: the new layout moved
 setup slack and the exception counts. The record was written again from
-FP14 (`signoff run ... --record`), and the release run of `signoff` is being
-run again against it; until its verdict is in the record, release 1.2 is
-not signed off. The project's own checks passed. The drc run with the kit's
+FP14 (`signoff run ... --record`), and the release run of `signoff` on
+FP14's build in the same clone at 85c3985, run again on its own, gave
+**SIGNOFF PASS** with 29 passed (the lock check is not applicable in a clone
+with no locked copy beside it). The project's own checks passed. The drc run with the kit's
 extra rules had written no marker in seven of its nine parts (front, back,
 wells, extra1, extra2, extra3, extra5) at 14:30, with extra0 and extra4
 still running. The record is `runs/fp14_release_run.rst`.
@@ -73,7 +74,7 @@ The table gives release 1.2's figures, from FP14.
 | update file's flops in one region | at most 15% of the core | 8.0% (908 flops over 553.4 x 604.8 um) | FP14, `make requirement9` |
 | cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 71,733 synthesized (a pass of the size check), 84,472 placed | FP14, `signoff` size and placement |
 | coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP14, `signoff` coverage |
-| sign-off | SIGNOFF PASS | every check passed but record (figures renewed from FP14); the release run again on the renewed record is open | FP14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the release bars, on the record renewed from FP14 | FP14 |
 
 ## Release 1.2
 
@@ -110,8 +111,8 @@ Record `runs/fp14_release_run.rst`.
 
 Open items of release 1.2:
 
-- the release run of `signoff` on the renewed record, and the kit's extra
-  DRC rules' parts extra0 and extra4 on this layout, which had not ended;
+- the kit's extra DRC rules' parts extra0 and extra4 on this layout, which
+  had not ended when this release landed, so the full deck has no verdict;
 - fill and density, which the chip must add and check on its merged GDS;
 - the repeat of the layout: FP14 is release 1.2's only build;
 - the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
