@@ -45,10 +45,13 @@ module vox_cfg_bridge (
   // release of the reset synchronizer, which the faster clk side always sees.
   // A core reset clears both sides' synchronizers, and the clk side takes no
   // access until its synchronizer has seen the request high again.
+  // Either reset clears the acknowledge synchronizer at once, so request_start
+  // can move between edges. The request shares that reset to avoid taking
+  // it there, and is set with the holders on the first edge after release.
   assign request_start = cfg_req && !request && !acknowledge_seen;
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge acknowledge_rst_n) begin
+    if (!acknowledge_rst_n) begin
       request <= 1'b0;
     end else begin
       request <= request_start || (request && cfg_req);
@@ -57,6 +60,8 @@ module vox_cfg_bridge (
 
   // REQUEST HOLDERS
   // No reset, so that a configuration reset never changes them under an access.
+  // A load as a reset falls is never used, since the request is held in reset
+  // and the holders load again on the edge that sets it.
   always_ff @(posedge cfg_clk) begin
     if (request_start) begin
       write_hold <= cfg_we;
@@ -98,8 +103,8 @@ module vox_cfg_bridge (
 
   // ACKNOWLEDGE
   // A core reset clears the acknowledge on the cfg_clk side as well, so that
-  // an acknowledge crossing when it falls never reaches cfg_ack. The request
-  // stays high and is taken again once the clear has ended.
+  // an acknowledge crossing when it falls never reaches cfg_ack. A cfg_req
+  // still high is taken again once the clear has ended.
   assign acknowledge_rst_n = cfg_rst_n && core_cfg_rst_n;
 
   vox_sync u_acknowledge_sync (
@@ -120,6 +125,9 @@ module vox_cfg_bridge (
     end
   end
 
+  // The load enable of cfg_rdata can move as the core reset falls. The value
+  // is then marked invalid by cfg_ack, which the same reset clears, and is
+  // loaded again before cfg_ack next rises.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       cfg_rdata <= 32'd0;
@@ -127,6 +135,25 @@ module vox_cfg_bridge (
       if (acknowledge_seen && request && !cfg_ack) begin
         cfg_rdata <= rdata_hold;
       end
+    end
+  end
+
+  // CHECKS
+  // The master's inputs settle by mid-cycle, so a request_start that moves
+  // between the falling edge and the next rising one while the request runs
+  // was moved by an asynchronous clear.
+  logic request_start_falling;
+  logic request_running_falling;
+
+  always_ff @(negedge cfg_clk) begin
+    request_start_falling <= request_start;
+    request_running_falling <= acknowledge_rst_n;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (request_running_falling && acknowledge_rst_n) begin
+      assert (request_start == request_start_falling)
+        else $error("request_start moved between cfg_clk edges while the request runs");
     end
   end
 
