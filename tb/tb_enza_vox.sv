@@ -2155,11 +2155,12 @@ module tb_enza_vox;
 
   // core_reset: rst_n alone in mid-traffic with a packet half loaded and a read in flight, during a
   // stalled sweep with a write in flight, a write made during the reset, resets at several phases of
-  // a write, resets while the acknowledge of a write or a read crosses to cfg_clk or after it;
-  // sources offering from the first cycle after each release (DR-6); register values after reset;
-  // window numbering and table contents after reset, also after a reset in a burst that holds the
-  // update file full; resets in mid-frame and after word 5 of a packet, with both sources
-  // restarting at a frame boundary (DR-13)
+  // a write, resets while the acknowledge of a write or a read crosses to cfg_clk or after it, or
+  // while a back-to-back write waits for the previous acknowledge to fall; sources offering from
+  // the first cycle after each release (DR-6); register values after reset; window numbering and
+  // table contents after reset, also after a reset in a burst that holds the update file full;
+  // resets in mid-frame and after word 5 of a packet, with both sources restarting at a frame
+  // boundary (DR-13)
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] unused;
@@ -2271,6 +2272,7 @@ module tb_enza_vox;
     end
 
     reset_under_acknowledge();
+    reset_under_back_to_back();
 
     reg_write(ADDR_FRAMES, 2);
     for (int f = 0; f < 3; f++) begin
@@ -2464,6 +2466,118 @@ module tb_enza_vox;
       reg_expect(ADDR_FRAMES, 200, "FRAMES held through rst_n after its acknowledge");
       frames_model = 200;
     end
+  endtask
+
+  // RESET UNDER A BACK-TO-BACK WRITE
+  // Writes FRAMES, then raises a write of THRESHOLD[layer] 1 ns after the edge on which cfg_ack
+  // falls. Call it 1 ns after a cfg_clk edge. It returns with the second request high.
+  task automatic back_to_back_writes(input logic [31:0] first, input int layer, input logic [31:0] second,
+                                     output real second_time);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = ADDR_FRAMES;
+    cfg_wdata = first;
+    @(posedge cfg_ack);
+    model_register_write(ADDR_FRAMES, first);
+    #1.0;
+    cfg_req = 1'b0;
+
+    @(negedge cfg_ack);
+    #1.0;
+    cfg_req = 1'b1;
+    cfg_addr = ADDR_THRESHOLD + 8'(layer);
+    cfg_wdata = second;
+    second_time = $realtime;
+  endtask
+
+  task automatic back_to_back_end(output bit done);
+    int waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!cfg_ack && waited < CFG_WAIT_LIMIT);
+    done = cfg_ack;
+    #1.0;
+    cfg_req = 1'b0;
+  endtask
+
+  // The second write of a back-to-back pair is held off while the cfg_clk side still sees the
+  // first acknowledge, and rst_n clears that view at once, between edges. rst_n falls for 3 ns at
+  // seven points from 16 to 2 ns before each of the three edges after the second request rises,
+  // with each pair started at the three phases to clk of the sweep above. The second write must be
+  // acknowledged only after the clear, and its own value must reach its own layer alone, so FRAMES
+  // must read 4 and the layers beside it and one far from it 1.
+  task automatic reset_under_back_to_back();
+    localparam int  LEADS = 7;
+    localparam int  EDGES = 3;
+    localparam int  PHASES = 3;
+    real leads [LEADS] = '{2.0, 3.0, 7.0, 9.0, 12.0, 14.0, 16.0};  // ns before the edge
+    real phases [PHASES] = '{0.7, 3.5, 6.3};
+    int  latency [PHASES];  // edges from the second request to cfg_ack, undisturbed
+
+    // undisturbed pairs
+    foreach (phases[i]) begin
+      real second_time;
+      bit  done;
+
+      wait_cfg_phase(phases[i]);
+      @(posedge cfg_clk);
+      #1.0;
+      back_to_back_writes(32'h155, 40 + i, 32'h2aa, second_time);
+      back_to_back_end(done);
+      if (done) model_register_write(ADDR_THRESHOLD + 8'(40 + i), 32'h2aa);
+      latency[i] = $rtoi((cfg_ack_rise_time - second_time + 1.0) / CFG_PERIOD_NS + 0.5);
+      reg_expect(ADDR_THRESHOLD + 8'(40 + i), 32'h2aa, "second write of an undisturbed back-to-back pair");
+    end
+    // A lone request is acknowledged by the fifth edge.
+    if (latency[0] < 6 && latency[1] < 6 && latency[2] < 6)
+      fail("testbench error: the second request of a back-to-back pair was never held off");
+
+    for (int point = 0; point < PHASES * LEADS * EDGES; point++) begin
+      int          phase = point % PHASES;
+      real         lead = leads[(point / PHASES) % LEADS];
+      int          edge_number = 1 + point / (PHASES * LEADS);
+      int          layer = 1 + (5 + 23 * point) % 62;
+      int          distant = (layer + 32) % 64;
+      logic [31:0] first = 32'h155 ^ 32'(point);
+      logic [31:0] second = 32'h2aa ^ 32'(point);
+      real         second_time;
+      bit          done;
+      string       label;
+
+      wait_cfg_phase(phases[phase]);
+      @(posedge cfg_clk);
+      #1.0;
+      back_to_back_writes(first, layer, second, second_time);
+      fork
+        back_to_back_end(done);
+        begin
+          #(CFG_PERIOD_NS * edge_number - 1.0 - lead);
+          core_reset_assert();
+          #3.0;
+          rst_n = 1'b1;
+        end
+      join
+
+      label = $sformatf("write of THRESHOLD[%0d] after one of FRAMES at %0.1f ns to clk, rst_n falling %0.1f ns before edge %0d of its wait",
+                        layer, phases[phase], lead, edge_number);
+      if (!done) fail($sformatf("%s: no cfg_ack", label));
+      else if (cfg_ack_rise_time < rst_fall_time)
+        fail($sformatf("testbench error: %s: cfg_ack rose %0.1f ns before rst_n fell", label, rst_fall_time - cfg_ack_rise_time));
+      else if (cfg_ack_rise_release <= CLEAR_CYCLES)
+        fail($sformatf("%s: cfg_ack rose %0.1f ns after rst_n fell, before the clear ended", label, cfg_ack_rise_time - rst_fall_time));
+      if (done) model_register_write(ADDR_THRESHOLD + 8'(layer), second);
+
+      reg_expect(ADDR_THRESHOLD + 8'(layer), second, label);
+      reg_expect(ADDR_THRESHOLD + 8'(layer - 1), 1, label);
+      reg_expect(ADDR_THRESHOLD + 8'(layer + 1), 1, label);
+      reg_expect(ADDR_THRESHOLD + 8'(distant), 1, label);
+      reg_expect(ADDR_FRAMES, 4, label);
+      wait_ready();
+    end
+
+    $display("core reset: %0d resets under a back-to-back write of FRAMES then THRESHOLD, the second acknowledged on edge %0d, %0d and %0d when undisturbed",
+             PHASES * LEADS * EDGES, latency[0], latency[1], latency[2]);
   endtask
 
   // cfg_reset: cfg_rst_n alone at six phases of a write with detection traffic and sweeps running on
