@@ -169,7 +169,7 @@ settled in the specification (Enza-VOX interface) and given a bench case.
 Changes after the plan
 ----------------------
 
-Five changes made while the RTL was written or closed alter the plan's timing
+Seven changes made while the RTL was written or closed alter the plan's timing
 or its resets. Each was worked through the same way, with the case that would
 break it.
 
@@ -248,8 +248,27 @@ break it.
        reset and lost, and a read returned its value from before the reset.
      - ``rst_n`` has a second ``vox_reset_sync`` on ``cfg_clk``, which clears
        the acknowledge synchronizer and ``cfg_ack`` together with the
-       configuration reset. The request keeps only the configuration reset,
-       so a request still high is taken again after the clear.
+       configuration reset, so a request still high is taken again after
+       the clear. DR-23 adds the request to this reset.
      - bench ``core_reset`` (resets swept over the acknowledge of a write and
        a read) and ``cfg_reset``; ``signoff`` crossings, equiv and rtl on
        release 1.2's run
+   * - DR-23
+     - high
+     - The DR-22 reset clears the acknowledge synchronizer between
+       ``cfg_clk`` edges, but the request register kept only the
+       configuration reset. When ``rst_n`` fell while a back-to-back request
+       waited for the synchronized acknowledge to fall, ``request_start``
+       rose at that instant. Near an edge, the request could then be set
+       while the 41 holder bits took a mix of the previous and the new
+       request, which the core applied after the clear as the master's
+       write.
+     - The request is cleared by the same reset as the acknowledge
+       synchronizer, so it is held low while ``request_start`` can move
+       between edges, and it is set together with the holders on the first
+       edge after the release. An assertion in the bridge fails when
+       ``request_start`` moves in the second half of a ``cfg_clk`` cycle
+       while the request runs.
+     - bench ``core_reset`` (back-to-back writes with ``rst_n`` swept over
+       the wait of the second request); ``signoff`` equiv and rtl on
+       release 1.3's run

@@ -302,7 +302,9 @@ the reset values. The core reset has a second synchronizer on ``cfg_clk``,
 which holds ``cfg_ack`` low from the moment ``rst_n`` falls, so no request is
 acknowledged before the clear has ended. A request that is still high when
 the clear ends is taken again, even if it was acknowledged before the reset,
-and ``cfg_ack`` falls meanwhile.
+and ``cfg_ack`` falls meanwhile. It is applied with its own address and data
+at any phase of ``rst_n``, also when it was raised back to back and still
+waited for the previous request to end.
 
 A configuration reset (``cfg_rst_n`` low) alone:
 

@@ -182,10 +182,18 @@ acknowledge stuck high.
 
 Both resets are asserted asynchronously and released through
 ``vox_reset_sync`` in their own domain. The core reset has a second
-``vox_reset_sync`` on cfg_clk, which clears the bridge's acknowledge
-synchronizer and ``cfg_ack`` together with the configuration reset. An
-acknowledge that is crossing when ``rst_n`` falls therefore never reaches the
-port, and a request still high is taken again after the clear. In scan (``test_mode`` = 1) the
+``vox_reset_sync`` on cfg_clk, which clears the bridge's request, its
+acknowledge synchronizer and ``cfg_ack`` together with the configuration
+reset. An acknowledge that is crossing when ``rst_n`` falls therefore never
+reaches the port, and a request still high is taken again after the clear.
+The cleared acknowledge synchronizer can move ``request_start`` between
+cfg_clk edges, so the request is held in this reset too and is set, with the
+holders loading on the same edge, at the first edge after the release (DR-23).
+The holders and ``cfg_rdata`` keep no core reset, because their values are
+never used before they are loaded again. A load of the holders as the reset
+falls is replaced on the edge that sets the request, and ``cfg_rdata`` is
+marked invalid by ``cfg_ack``, which the same reset clears, until it is
+loaded again as ``cfg_ack`` rises. In scan (``test_mode`` = 1) the
 synchronizers are bypassed so that the reset pins control the flops directly.
 The core reset reaches its 8,165 flop pins through a tree of eight-way
 clusters built by location after global placement (``flow/reset_tree.tcl``):

@@ -26,7 +26,8 @@ sdc = ["flow/enza_vox_shift.sdc"]
 
 # RESETS
 # Both resets are asserted asynchronously and released through vox_reset_sync,
-# cfg_rst_n on cfg_clk and rst_n on clk and, for the register acknowledge, on cfg_clk.
+# cfg_rst_n on cfg_clk and rst_n on clk and, for the register request and
+# acknowledge, on cfg_clk.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
