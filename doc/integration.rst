@@ -9,20 +9,24 @@ Liberty models. What the ports do is given in the interface note (Enza-VOX
 interface), and the budgets behind the port timing in the specification
 (Enza-VOX specification, Timing budgets).
 
-Release 1.2 is the current release. Its RTL differs from release 1.1's in
-the register bridge, whose acknowledge synchronizer and ``cfg_ack`` a core
-reset now also clears (Resets). FP14 built it: ``make final NUM_CORES=12``
-from a clean clone of 36ec10f, then ``make signoff SIGNOFF_FLAGS=--release
-NUM_CORES=12`` in the same clone at 230892f. The second command ran again
-only the stage that renames port-named nets and the steps after it, and
-wrote the final layout and these views. The release run of sign-off, run
-again on the record renewed from FP14, gave SIGNOFF PASS (README, Release
-1.2).
+Release 1.3 is the current release. Its RTL differs from release 1.2's only
+in the register bridge, whose request register is now also cleared by the
+core reset's ``cfg_clk`` synchronizer, like its acknowledge synchronizer and
+``cfg_ack`` (Enza-VOX specification, Clocks and resets). FP15 built it:
+``make final NUM_CORES=12`` from a clean clone of 4ee7a16, then ``make
+signoff SIGNOFF_FLAGS=--release NUM_CORES=12`` in the same clone at 59f91b4.
+The flow stages were up to date for the second command, so it rebuilt only
+the GDS merge and then wrote these views, compared them with flat timing, and
+ran the release run of ``signoff`` and the project's own checks. That release
+run failed only its record check, which found 19,586 excepted endpoints where
+the record written from FP14 holds 19,584. With the record written again from
+FP15, the release run of ``signoff``, run again on its own in the same clone
+at e9c1ebf, gave SIGNOFF PASS (README, Release 1.3).
 
 Every figure in this note names the run that gave it. The outline, pins and
-supplies come from FP14's LEF and final DEF, the Liberty arcs, pin loads,
+supplies come from FP15's LEF and final DEF, the Liberty arcs, pin loads,
 clock pin slews and model accuracy from its views (``make views-figures`` on
-them, kept as ``runs/fp14_views_figures.txt``), the clock arrivals and scan
+them, kept as ``runs/fp15_views_figures.txt``), the clock arrivals and scan
 chains from its own checks and flow log, and power, IR drop, slack, shift
 slack, DRC, LVS, electrical and clock checks from its ``signoff`` run. The
 outline, pin places and straps are those of release 1.1 (FP11). The driver
@@ -38,8 +42,8 @@ Views
 ``make views`` writes the hand-off views from the final routed database. They
 are build products and are not kept in the repository, so the chip takes them
 from a build of the commit it integrates. The figures of the views in this
-note are those of FP14's. Release 1.2 has been built only once, so it has not
-been shown that another build of its commit repeats FP14's databases.
+note are those of FP15's. Release 1.3 has been built only once, so it has not
+been shown that another build of its commit repeats FP15's databases.
 
 ======================== ==================================================================
 view                     content
@@ -68,7 +72,7 @@ Outline
 -------
 
 The outline was fixed at the RTL freeze and sign-off holds the die area to it.
-The values below are read from FP14's LEF and final DEF.
+The values below are read from FP15's LEF and final DEF.
 
 ========================== =====================================================
 item                       value
@@ -94,7 +98,7 @@ Signal pins are 0.20 x 0.72 um shapes at the die edge, on Metal3 on the west
 and east edges and on Metal2 on the south and north edges. Within a group the
 pins follow the order given, bit 0 first, from south to north on the vertical
 edges and from west to east on the horizontal ones. Positions are pin centres
-along the edge, read from FP14's LEF.
+along the edge, read from FP15's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +163,13 @@ register and geometry groups and the north scan group by one site between
 two passes of release 1.0), so the chip must take the sites from the LEF of
 the release it integrates.
 
-FP14's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
+FP15's LEF marks ``clk`` and ``cfg_clk`` as clock pins (``USE CLOCK``) and
 the other 253 signal pins as ``USE SIGNAL``. Both clocks are clocks in the
 Liberty models as well, which is what the chip's timing reads.
 
 The SRAMs, whose pins are all on one long edge, are placed unmirrored (N)
 in banks 0 to 3 and mirrored about the horizontal axis (FS) in banks 4 to 7
-(FP14's final DEF): banks 0 and 1 face the upper channel, 2 to 5 the central
+(FP15's final DEF): banks 0 and 1 face the upper channel, 2 to 5 the central
 band and 6 and 7 the lower channel.
 
 Supplies
@@ -175,7 +179,7 @@ The block's grid has Metal1 rails under the rows, Metal5 straps across the
 SRAMs' Metal4 supply bars, and TopMetal1 straps up the whole core. The
 TopMetal1 straps are the supply pins. The SRAMs' periphery and array supplies
 (``VDD!``, ``VDDARRAY!``) both join VDD inside the block, so the chip sees one
-rail pair. The straps below are read from FP14's LEF.
+rail pair. The straps below are read from FP15's LEF.
 
 ========== ========== ============ ============ ====================== =======
 rail       layer      width (um)   pitch (um)   first and last centre  count
@@ -210,15 +214,15 @@ each strap between two TopMetal2 crossings comes on top of it.
 ====================================== ================ ===================
 item                                   value            source
 ====================================== ================ ===================
-power, typical corner (1.20 V, 25 C)   67.0 mW          FP14, ``signoff`` power
-worst static drop, either rail         2.69 mV (0.22%)  FP14, ``signoff`` ir
+power, typical corner (1.20 V, 25 C)   66.6 mW          FP15, ``signoff`` power
+worst static drop, either rail         1.75 mV (0.15%)  FP15, ``signoff`` ir
 block limit on each rail               3% (36 mV)       specification
 ====================================== ================ ===================
 
 The power figure takes its activity from the testbench's workload on the
-final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 56 mA on
+final netlist at 117.5 MHz and leaves glitches out. At 1.2 V it is 55 mA on
 each rail, or about 1.7 mA a strap. If the chip holds the same 3% from its
-supply pads to the block's cells, about 33 mV of it is left for the chip's
+supply pads to the block's cells, about 34 mV of it is left for the chip's
 grid. Current density in the block's grid was not judged.
 
 Clocks
@@ -256,49 +260,53 @@ is what the Liberty models give as the clock-tree path of each clock pin.
      - fast
      - run
    * - clk, mean arrival at its 8,135 registers
-     - 2.90
-     - 1.28
-     - FP14, ``make clock-skew``
+     - 2.811
+     - 1.242
+     - FP15, ``make clock-skew``
    * - clk, earliest to latest register
-     - 2.28 to 3.18
-     - 1.00 to 1.46
-     - FP14, ``make clock-skew``
-   * - clk, its 165 port registers from the mean
-     - -0.03 to +0.19
-     - -0.01 to +0.12
-     - FP14, ``make clock-skew``
+     - 2.275 to 3.119
+     - 0.996 to 1.440
+     - FP15, ``make clock-skew``
+   * - clk, its 166 port registers from the mean
+     - -0.167 to +0.295
+     - -0.089 to +0.188
+     - FP15, ``make clock-skew``
    * - clk, SRAM clock pins
-     - 2.54 to 3.19
-     - 1.15 to 1.39
-     - FP14, ``make clock-skew``
+     - 2.450 to 3.015
+     - 1.096 to 1.292
+     - FP15, ``make clock-skew``
    * - clk, Liberty clock-tree path (min to max)
-     - 1.97 to 2.99
-     - 0.90 to 1.40
-     - FP14 views
+     - 1.959 to 2.911
+     - 0.888 to 1.380
+     - FP15 views
    * - cfg_clk, Liberty clock-tree path (min to max)
-     - 0.41 to 0.42
-     - 0.17 to 0.19
-     - FP14 views
+     - 0.391 to 0.404
+     - 0.169 to 0.180
+     - FP15 views
 
 The arrivals are taken on the flow's extraction of the routed block at
 sign-off's capacitance factor for each corner. The latest SRAM clock pins are
-bank 4's, 0.29 ns after the mean at the slow corner. The mean insertion delay
-at the slow corner was 2.61 ns after the clock tree (C5), 2.82 to 2.90 ns on
-the routed blocks of release 1.0, 2.79 ns in FP11 (release 1.1) and 2.90 ns
-in FP14, so a chip that balances against an early abstract must expect it to
-move. The typical model's clock-tree path is 1.29 to 1.98 ns (FP14 views).
-No register arrival was taken at the typical corner. The 78 clock gates
-(``sg13g2_slgcp_1`` in FP14's netlist, test enable from ``scan_en``) stop
-parts of the core tree when idle, and the SRAM clocks are never gated.
+bank 4's, 0.204 ns after the mean at the slow corner, and the earliest is bank
+1's ``A_CLK``, 0.361 ns before it. The mean insertion delay at the slow corner
+was 2.61 ns after the clock tree (C5), 2.82 to 2.90 ns on the routed blocks of
+release 1.0, 2.79 ns in FP11 (release 1.1), 2.90 ns in FP14 (release 1.2) and
+2.81 ns in FP15, so a chip that balances against an early abstract must
+expect it to move. The typical model's clock-tree path is 1.276 to 1.946 ns
+(FP15 views). No register arrival was taken at the typical corner. The 78
+clock gates (``sg13g2_slgcp_1`` in FP15's netlist, test enable from
+``scan_en``) stop parts of the core tree when idle, and the SRAM clocks are
+never gated.
 
-The slew at the registers' clock pins is at most 67.1 ps at the typical
-corner (FP14, ``signoff`` clocks, which counts the 8,200 register sinks).
+The slew at the registers' clock pins is at most 79.1 ps at the typical
+corner (FP15, ``signoff`` clocks, which counts the 8,200 register sinks).
 The SRAMs' clock pins are not among those sinks. On the flow's extraction at
-slow, no clock pin of a register or an SRAM reads more than 0.120 ns, the
-worst being bank 6's ``B_CLK`` (FP14, ``make clock-skew``). That is within
-the 150 ps that the block holds its registers' clock pins to and the
-macro's own limit of 0.595 ns (``signoff`` electrical). In release 1.1
-(FP11) two SRAM clock pins of bank 3 read 0.161 ns.
+slow, one clock pin reads more than 0.150 ns, bank 1's SRAM ``A_CLK`` with
+0.153 ns, and every other clock pin of a register or an SRAM reads less
+(FP15, ``make clock-skew``). The pin is over the 150 ps that the block holds
+its registers' clock pins to, but within the macro's own limit of 0.595 ns
+(``signoff`` electrical). In release 1.2 (FP14) no such pin read more than
+0.120 ns, and in release 1.1 (FP11) two SRAM clock pins of bank 3 read
+0.161 ns.
 
 Resets
 ------
@@ -390,7 +398,7 @@ closed with an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
      - 10.0
 
 The Liberty models give the same ports as arcs from the clock pin. The table
-holds the worst value of each group, read from every arc of FP14's
+holds the worst value of each group, read from every arc of FP15's
 ``enza_vox_slow.lib``, ``enza_vox_typ.lib`` and ``enza_vox_fast.lib``.
 Clock-to-output is taken at 15 fF. A negative setup means the data may
 arrive after the clock edge at the pin, because the block's registers are
@@ -408,66 +416,65 @@ delay and recovery check (Resets in the chip's constraints, below).
      - fast
    * - ``det_valid``, ``det_data``
      - setup, hold
-     - -1.096, 1.960
-     - -0.776, 1.288
-     - -0.609, 0.929
+     - -1.148, 1.902
+     - -0.800, 1.247
+     - -0.619, 0.889
    * - ``det_ready``
      - clock to output
-     - 3.244 to 3.257
-     - 2.077 to 2.086
-     - 1.446 to 1.450
+     - 3.182 to 3.193
+     - 2.040 to 2.048
+     - 1.418 to 1.422
    * - ``geo_valid``, ``geo_data``
      - setup, hold
-     - -0.945, 1.844
-     - -0.694, 1.225
-     - -0.560, 0.899
+     - -0.778, 1.822
+     - -0.591, 1.243
+     - -0.485, 0.924
    * - ``geo_ready``
      - clock to output
-     - 3.880 to 3.973
-     - 2.444 to 2.507
-     - 1.677 to 1.706
+     - 4.018 to 4.141
+     - 2.503 to 2.588
+     - 1.694 to 1.733
    * - ``vox_ready``
      - setup, hold
-     - 0.732, 1.937
-     - 0.357, 1.277
-     - 0.095, 0.933
+     - 0.808, 1.782
+     - 0.403, 1.191
+     - 0.127, 0.874
    * - ``vox_valid``, ``vox_data``
      - clock to output
-     - 3.135 to 3.826
-     - 2.010 to 2.402
-     - 1.398 to 1.626
+     - 3.041 to 3.522
+     - 1.953 to 2.229
+     - 1.362 to 1.522
    * - ``cfg_req``
      - setup, hold
-     - 1.755, -0.070
-     - 1.069, -0.035
-     - 0.704, -0.011
+     - 1.660, -0.032
+     - 1.011, -0.018
+     - 0.669, -0.003
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]``
      - setup, hold
-     - 0.313, -0.033
-     - 0.184, -0.011
-     - 0.102, -0.004
+     - 0.310, -0.056
+     - 0.184, -0.025
+     - 0.103, -0.012
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output
-     - 0.906 to 1.732
-     - 0.569 to 1.019
-     - 0.381 to 0.624
+     - 0.899 to 1.671
+     - 0.564 to 0.980
+     - 0.379 to 0.599
    * - ``rst_n``
      - bound (release)
-     - 0.518
-     - 0.318
-     - 0.211
+     - 0.552
+     - 0.332
+     - 0.210
    * - ``cfg_rst_n``
      - bound (release)
-     - 0.440
-     - 0.262
-     - 0.167
+     - 0.421
+     - 0.252
+     - 0.162
 
 Notes on the models:
 
-- Input pins load 0.041 pF or less at slow, except ``test_mode``
-  (0.372 pF), ``clk`` (0.266 pF), ``scan_en`` (0.146 pF), ``rst_n``
-  (0.103 pF) and nine bits of ``det_data`` (0.044 to 0.062 pF, bits 28, 30,
-  33 to 36 and 38 to 40).
+- Input pins load 0.042 pF or less at slow, except ``test_mode``
+  (0.324 pF), ``clk`` (0.268 pF), ``rst_n`` (0.084 pF) and three bits of
+  ``det_data`` (0.044 to 0.050 pF, bits 29, 36 and 38).
 - ``cfg_wdata[31:16]``, ``geo_data[31:24]`` and ``det_data[54]`` are not
   read and have no arcs (Enza-VOX interface, Detection beat, Geometry packet
   and Register port).
@@ -505,19 +512,19 @@ at the same corner, with the block on the flow's extraction at sign-off's
 capacitance factor and the SDC's driving cells on both sides. Both sides
 count the port delays from the clock edge at the pin. It fails on any port
 whose model slack is more than 20 ps better or 0.1 ns worse than the flat
-slack. In FP14 it passed at every corner:
+slack. In FP15 it passed at every corner:
 
 ========== ================================ ================================
 corner     most optimistic (model - flat)   most pessimistic
 ========== ================================ ================================
-slow       +0.009 ns, ``scan_out[6]`` setup -0.007 ns, ``scan_out[6]`` hold
-typical    +0.009 ns, ``scan_out[6]`` setup -0.008 ns, ``scan_out[6]`` hold
-fast       +0.010 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
+slow       +0.010 ns, ``scan_out[6]`` setup -0.009 ns, ``scan_out[6]`` hold
+typical    +0.011 ns, ``scan_out[6]`` setup -0.010 ns, ``scan_out[6]`` hold
+fast       +0.012 ns, ``scan_out[6]`` setup -0.011 ns, ``scan_out[6]`` hold
 ========== ================================ ================================
 
-The 10 ps on ``scan_out[6]`` comes from its long port net (FP14's slow model
-gives the pin 0.3115 pF), which the clock-to-output table takes as a lumped
-load. Release 1.0's models, written straight from ``write_timing_model``,
+The 10 to 12 ps on ``scan_out[6]`` come from its long port net (FP15's slow
+model gives the pin 0.2668 pF), which the clock-to-output table takes as a
+lumped load. Release 1.0's models, written straight from ``write_timing_model``,
 were up to 0.253 ns of setup and 0.237 ns of hold optimistic on the inputs at
 slow and 2.825 ns on the ``rst_n`` bound (FP6), and the same check fails on
 them (26 items at slow).
@@ -541,9 +548,9 @@ The models are therefore exact for a chip that drives every input as the
 block's SDC does, with an ``sg13g2_buf_4`` beside the pin. The clock pin's
 slew shapes the block's first clock stage, which fixed arcs cannot follow.
 The error with other drivers was measured on release 1.1's layout and not
-again on release 1.2. With FP9's database and slow model (the same as
-FP11's) and another driver on both sides, the model read the block this much
-better than flat timing (the larger of setup and hold):
+again on releases 1.2 and 1.3. With FP9's database and slow model (the same
+as FP11's) and another driver on both sides, the model read the block this
+much better than flat timing (the larger of setup and hold):
 
 ================================= ===================
 driver                            worst optimism, slow
@@ -559,13 +566,13 @@ driver                            worst optimism, slow
 A chip that drives the pins otherwise must change ``set_driving_cell`` in
 ``flow/enza_vox.sdc`` and write the views again, or time the block flat from
 ``enza_vox.v`` and the SPEF of each corner, as sign-off does. The clock pin
-slews that the models assume are, at FP14's pins in flat timing:
+slews that the models assume are, at FP15's pins in flat timing:
 
 =========== ====================== ====================== ======================
 pin         slow (rise, fall)      typical                fast
 =========== ====================== ====================== ======================
-``clk``     0.430, 0.355 ns        0.249, 0.191 ns        0.136, 0.107 ns
-``cfg_clk`` 0.086, 0.072 ns        0.054, 0.044 ns        0.035, 0.029 ns
+``clk``     0.432, 0.357 ns        0.250, 0.192 ns        0.136, 0.107 ns
+``cfg_clk`` 0.082, 0.068 ns        0.051, 0.041 ns        0.033, 0.027 ns
 =========== ====================== ====================== ======================
 
 Scan
@@ -579,27 +586,27 @@ data between ``scan_in[k]`` and ``scan_out[k]``.
 ============ ========= ====================== ===========================
 chain        clock     flops                  run
 ============ ========= ====================== ===========================
-0 to 5       clk       1,162 each             FP14, global placement log
-6            clk       1,163                  FP14, global placement log
-7            cfg_clk   65                     FP14, global placement log
-all          both      8,200                  FP14, global placement log
+0 to 5       clk       1,162 each             FP15, global placement log
+6            clk       1,163                  FP15, global placement log
+7            cfg_clk   65                     FP15, global placement log
+all          both      8,200                  FP15, global placement log
 ============ ========= ====================== ===========================
 
-The lengths are those that the stitching reported in FP14's global placement.
+The lengths are those that the stitching reported in FP15's global placement.
 Chain 7 has two flops more than in releases 1.0 and 1.1 (63 in FP11). They
 are the two stages of the core reset's synchronizer on ``cfg_clk``. The
 project's scan shift check found the same lengths and 8,200 scan flops in
-FP14's final netlist.
+FP15's final netlist.
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns
 (25 MHz), so a full load takes 1,163 edges, or 46.5 us. The tester holds
 ``rst_n`` and ``cfg_rst_n`` high and steady through shift, since
 ``test_mode`` routes them to the flops directly. The phase between the two
 clocks is free. In the shift SDC every port has 10 ns outside the block, in
-and out, against its chain's clock. In FP14 shift met setup at every corner
-with +23.83 ns at worst (slow), recovery with +22.16 ns at worst (slow) and
-hold with +0.030 ns at worst (fast), as ``signoff`` slack reads them. A
-simulation of FP14's final netlist moved a pattern through each chain in
+and out, against its chain's clock. In FP15 shift met setup at every corner
+with +23.84 ns at worst (slow), recovery with +23.58 ns at worst (slow) and
+hold with +0.050 ns at worst (fast), as ``signoff`` slack reads them. A
+simulation of FP15's final netlist moved a pattern through each chain in
 exactly its length (``make scan-shift``).
 
 In functional use the chip ties ``scan_en`` and ``test_mode`` low. ``scan_in``
@@ -640,30 +647,36 @@ against the block's own shapes.
 The LEF carries no antenna data. The chip's router cannot see the gate area
 behind the block's inputs or the diffusion of its outputs, so the chip's
 antenna check must run on the merged GDS. Every switching port has its own
-buffer inside the block (FP14, ``signoff`` electrical).
+buffer inside the block (FP15, ``signoff`` electrical).
 
 Open items and limitations
 --------------------------
 
-FP14's release run of ``signoff`` read setup +0.376 ns at the slow corner,
-hold +0.030 ns at worst (fast) and a clock pin slew of 67.1 ps at worst at
+FP15's release run of ``signoff`` read setup +0.264 ns at the slow corner,
+hold +0.050 ns at worst (fast) and a clock pin slew of 79.1 ps at worst at
 the registers. It found no electrical miss, and DRC (the main rules of the
-kit's deck), LVS, antennas and routing were clean. The verdict of that run,
-and the run of the kit's extra DRC rules beside it, are given in the README.
-``signoff/pending`` is empty. What the chip must still allow for:
+kit's deck), LVS, antennas and routing were clean, and its second run, on
+the record renewed from FP15, gave SIGNOFF PASS. The run of the kit's extra
+DRC rules beside it had written no marker in seven of its nine parts, and
+extra0 and extra4 had not ended when the release landed (README, open
+items). ``signoff/pending`` is empty. What the chip must still
+allow for:
 
 - The models are exact only for an ``sg13g2_buf_4`` driving each input. On
   release 1.1's layout they read the block up to 0.218 ns better with
   ``sg13g2_buf_1`` drivers (FP9, Model accuracy), and this was not measured
-  again on release 1.2.
+  again on releases 1.2 and 1.3.
 - Release 1.0's Liberty models read the inputs up to 0.25 ns of setup and
   0.24 ns of hold optimistic at the slow corner against flat timing, and the
   resets' bound optimistic too (Model accuracy). A chip that integrated
-  release 1.0 must take release 1.2's views.
-- The block's setup margin at the slow corner is 0.376 ns, on lane 1's path
-  from ``l3_set`` to ``l4_in_grid``, between registers inside the block
-  (FP14, ``signoff`` slack). The lanes' key registers reach the update
-  file's entries with +0.500 ns (FP14, ``make requirement9``).
+  release 1.0 must take release 1.3's views.
+- The block's setup margin at the slow corner is 0.264 ns, on the update
+  file's path from ``entry_bank[75]`` to ``drain_valid[1]``, between
+  registers inside the block (FP15, ``signoff`` slack). The lanes' key
+  registers reach the update file's entries with +0.520 ns (FP15, ``make
+  requirement9``).
+- Bank 1's SRAM ``A_CLK`` is the one clock pin over 150 ps of slew at the
+  slow corner on the flow's extraction (FP15, Clocks).
 
 Limitations that no open item covers:
 

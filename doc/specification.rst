@@ -199,9 +199,9 @@ The core reset reaches its 8,165 flop pins through a tree of eight-way
 clusters built by location after global placement (``flow/reset_tree.tcl``):
 1,021 ``sg13g2_buf_4`` at the flops, 128 ``sg13g2_buf_8``, 18
 ``sg13g2_buf_16`` and a root ``sg13g2_buf_16`` beside the synchronizer's
-output mux. In FP11, as in FP9 and FP7, every recovery check passed with at least +0.765 ns at the
-slow corner, and that worst one is the ``rst_n`` pin's own bound to the
-synchronizer.
+output mux. In FP15 (release 1.3) every recovery check passed with at least +0.641 ns
+at the slow corner, and that worst one is the ``rst_n`` pin's own bound to
+the synchronizer.
 
 Clock gates (``vox_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop the geometry sets, the threshold table, the lanes when idle

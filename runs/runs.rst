@@ -78,6 +78,7 @@ FP11  release 1.1: make signoff at 0fd5348         sign-off   +0.134    0       
 FP12  FP11 in a second clone on seven cores        sign-off   +0.134    0          +0.050   0          0     1,278,738    fp11_fp12_release_run.rst
 FP13  FP11 again on a third machine, full deck     sign-off   +0.134    0          +0.050   0          0     1,278,738    fp13_release_drc.rst
 FP14  release 1.2: DR-22, make signoff, 12 threads sign-off   +0.376    0          +0.030   0          0     1,282,146    fp14_release_run.rst
+FP15  release 1.3: DR-23, make signoff, 12 threads sign-off   +0.264    0          +0.050   0          0     1,276,516    fp15_release_run.rst
 ===== ============================================ ========== ========= ========== ======== ========== ===== ============ ========================
 
 The RTL changed between runs, as its units were completed, so each run's
@@ -108,12 +109,13 @@ ECO and IR findings on FP2's data are in ``e2_eco_buffering.rst`` and
 
 The picture of the latest placement is ``placement.png`` (macros, and the
 density of the cells from blue to red), written by ``make place-report``
-with ``flow/layout_image.tcl``. ``routed.png`` is drawn from FP14's final
-database by the same script with the routing layers. ``fp11_views_figures.txt``
-and ``fp14_views_figures.txt`` are the reports of ``make views-figures``
-(``flow/views_figures.py``) on FP11's and FP14's views.
+with ``flow/layout_image.tcl``. ``routed.png`` is drawn from FP15's final
+database by the same script with the routing layers. ``fp11_views_figures.txt``,
+``fp14_views_figures.txt`` and ``fp15_views_figures.txt`` are the reports of
+``make views-figures`` (``flow/views_figures.py``) on FP11's, FP14's and
+FP15's views.
 
 ``signoff.csv`` holds the main figures that sign-off's record check
 compares against. It is written by ``signoff run signoff/enza_vox.toml --only
 bench,size,placement,routing,power,ir,slack,constrained,exceptions --record``
-on FP14's database and is not edited by hand.
+on FP15's database and is not edited by hand.

@@ -11,118 +11,148 @@ its height layer. The block is one flat IHP SG13G2 hard macro, timed at
 
 ![Routed layout](runs/routed.png)
 
-The picture is drawn from FP14's final database (`runs/`), the build of
-release 1.2: the eight SRAMs in two columns on the east side, banks 0 and 1
+The picture is drawn from FP15's final database (`runs/`), the build of
+release 1.3: the eight SRAMs in two columns on the east side, banks 0 and 1
 facing the upper channel, 6 and 7 the lower one and 2 to 5 the central band,
 the logic in the west region and the central band, Metal2 to Metal5 and the
 TopMetal1 straps of the grid.
 
 ## Status
 
-Release 1.2 is the signed-off release. It changes the RTL of release 1.1 by
-DR-22 (the register acknowledge is now cleared by the core reset), so the
-block was laid out again. FP14 ran `make final NUM_CORES=12` from a clean
-clone of 36ec10f with an empty `HOME`, then `make signoff
-SIGNOFF_FLAGS=--release NUM_CORES=12` in the same clone at 230892f, whose
-flow adds only the stage that renames a port-named net. The views passed
-their comparison with flat timing at every corner, and every check of the
-release run of `signoff` passed but record, which compares the main figures
-with `runs/signoff.csv`, written on FP6's database: the new layout moved
-setup slack and the exception counts. The record was written again from
-FP14 (`signoff run ... --record`), and the release run of `signoff` on
-FP14's build in the same clone at 85c3985, run again on its own, gave
-**SIGNOFF PASS** with 29 passed (the lock check is not applicable in a clone
-with no locked copy beside it). The project's own checks passed. The drc run with the kit's
-extra rules had written no marker in seven of its nine parts (front, back,
-wells, extra1, extra2, extra3, extra5) at 14:30, with extra0 and extra4
-still running. The record is `runs/fp14_release_run.rst`.
-`signoff/pending` is empty.
+Release 1.3 is the signed-off release. It changes the RTL of release 1.2 by
+DR-23 (the register request is now cleared with the acknowledge by the core
+reset), so the block was laid out again. FP15 ran `make final NUM_CORES=12`
+from a clean clone of 4ee7a16 with an empty `HOME`, then `make signoff
+SIGNOFF_FLAGS=--release NUM_CORES=12` in the same clone at 59f91b4, whose
+flow is the same, so it rebuilt only the GDS merge before the views. The
+views passed their comparison with flat timing at every corner, and every
+check of the release run of `signoff` passed but record, which compares the
+main figures with `runs/signoff.csv`: the request's reset pin adds one
+endpoint to each of the two exceptions from `rst_n` to `cfg_clk`. The
+record was written again from FP15 (`signoff run ... --record`), and the
+release run of `signoff` on FP15's build in the same clone at e9c1ebf, run
+again on its own, gave **SIGNOFF PASS** with 29 passed (the lock check is not applicable in a
+clone with no locked copy beside it). The project's own checks passed. The
+drc run with the kit's extra rules had written no marker in seven of its
+nine parts (front, back, wells, extra1, extra2, extra3, extra5) by 21:20,
+with extra0 and extra4 still running. The record is
+`runs/fp15_release_run.rst`. `signoff/pending` is empty.
 
 RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, recorded in
-`doc/design_review.rst` and in the run records. Two changes have been made
-since: DR-21 gives each geometry set's origin words a clock gate of their
-own, after FP2's clock-slew miss on that gated tree, and DR-22 (release 1.2)
+`doc/design_review.rst` and in the run records. Three changes have been made
+since. DR-21 gives each geometry set's origin words a clock gate of their
+own, after FP2's clock-slew miss on that gated tree. DR-22 (release 1.2)
 clears the register bridge's acknowledge synchronizer and `cfg_ack` with the
 core reset, after a core reset was found to let an acknowledge through and
-lose the write.
+lose the write. DR-23 (release 1.3) clears the bridge's request with them,
+after that clear was found to move `request_start` between `cfg_clk` edges
+under a waiting back-to-back request.
 
 The block is flat, so the timing that `signoff` reports is the flat timing
 of the whole macro: there is no lower level whose views it would combine.
-The table gives release 1.2's figures, from FP14.
+The table gives release 1.3's figures, from FP15.
 
 | target (Enza-VOX requirements) | figure | measured | run |
 |---|---|---|---|
-| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.376 ns at slow (+1.736 ns typical, +2.111 ns fast), on lane 1's fourth stage (`l3_set` to `l4_in_grid`); global route -0.42 ns, routed before the ECO -0.060 ns; release 1.1 (FP11) +0.134 ns | FP14, `signoff` slack |
-| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.030 ns at worst (fast corner) | FP14, `signoff` slack |
-| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; each reset pin reaching only reset synchronisers, `rst_n` one on each clock | FP14, `signoff` crossings |
-| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner; `rst_n` recovery +0.668 ns at slow | FP14, `signoff` sdc and slack |
-| port registers near the mean clock arrival | within 0.5 ns | -0.030 to +0.193 ns at slow (165 port registers) | FP14, `make clock-skew` |
-| clock pins | slew within 150 ps | worst 67.1 ps at the registers; mean insertion 2.902 and 1.282 ns at slow and fast. The SRAM clock pins reach at most 0.120 ns at slow on the flow's extraction (bank 6's `B_CLK`) | FP14, `signoff` clocks, `make clock-skew` |
-| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 65) shift in exactly their length; shift setup +23.83 ns; 78 clock gates | FP14, `make scan-shift`, `signoff` slack |
-| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP14, `signoff` goals |
-| utilization, cells and macros over the core | | 59.8% (84,472 placed cells and the eight SRAMs) | FP14, `signoff` placement |
-| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP14, `signoff` routing |
-| static IR drop within 3% per rail | 3% | 2.69 mV (0.22%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP14, `signoff` ir |
-| power | | 67.0 mW at the typical corner on the workload | FP14, `signoff` power |
-| routing, DRC, LVS, antennas | clean | clean with the kit's main rules; the extra rules: seven of nine parts with no marker, extra0 and extra4 not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP14, `signoff` routing, antenna, lvs and drc |
-| Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 10 ps optimistic, 9 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP14, `make views-compare` |
-| a build that repeats | same layout from the same commit | not shown for release 1.2: FP14 is its only build at twelve threads. Release 1.1's builds repeated byte for byte at eight threads (FP11, FP12, FP13) | FP11 to FP14 |
-| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP14, `signoff` bench |
+| core clock 117.5 MHz at the slow corner with 5% OCV, 0.25 ns uncertainty | worst setup slack >= 0 | +0.264 ns at slow (+1.816 ns typical, +2.161 ns fast), on the update file's drain select (`entry_bank[75]` to `drain_valid[1]`); global route +0.14 ns, routed before the ECO -0.494 ns; release 1.2 (FP14) +0.376 ns | FP15, `signoff` slack |
+| hold, 50 ps uncertainty, every corner, both modes | worst hold slack >= 0 | +0.050 ns at worst (fast corner) | FP15, `signoff` slack |
+| configuration clock 50 MHz, asynchronous | every crossing listed and of its scheme | request and acknowledge synchronised, holders qualified; each reset pin reaching only reset synchronisers, `rst_n` one on each clock | FP15, `signoff` crossings |
+| port budgets (det 5.5 ns, geo 3.4 ns, vox 3.8 ns, cfg 10 ns) | met from the mean clock arrival | in both modes' SDC from the mean arrival, met at every corner; `rst_n` recovery +0.641 ns at slow | FP15, `signoff` sdc and slack |
+| port registers near the mean clock arrival | within 0.5 ns | -0.167 to +0.295 ns at slow (166 port registers) | FP15, `make clock-skew` |
+| clock pins | slew within 150 ps | worst 79.1 ps at the registers; mean insertion 2.811 and 1.242 ns at slow and fast. On the flow's extraction at slow one SRAM clock pin reads 0.153 ns (bank 1's `A_CLK`, open items), within the macro's own limit of 0.595 ns | FP15, `signoff` clocks, `make clock-skew` |
+| modes func and scan shift at 25 MHz, full scan, clock gating | eight chains | 8 chains (6 of 1,162 flops, 1,163 and 65) shift in exactly their length; shift setup +23.84 ns; 78 clock gates | FP15, `make scan-shift`, `signoff` slack |
+| outline, fixed at the RTL freeze | die 4,250,000 to 4,253,000 um2 | 2,434.56 x 1,746.36 um die (4,251,618 um2), core 2,414.4 x 1,723.7 um, 1.40:1 | FP15, `signoff` goals |
+| utilization, cells and macros over the core | | 59.6% (84,333 placed cells and the eight SRAMs) | FP15, `signoff` placement |
+| signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP15, `signoff` routing |
+| static IR drop within 3% per rail | 3% | 1.75 mV (0.15%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP15, `signoff` ir |
+| power | | 66.6 mW at the typical corner on the workload | FP15, `signoff` power |
+| routing, DRC, LVS, antennas | clean | clean with the kit's main rules; the extra rules: seven of nine parts with no marker, extra0 and extra4 not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP15, `signoff` routing, antenna, lvs and drc |
+| Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 12 ps optimistic, 11 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP15, `make views-compare` |
+| a build that repeats | same layout from the same commit | not shown for release 1.3: FP15 is its only build at twelve threads. Release 1.1's builds repeated byte for byte at eight threads (FP11, FP12, FP13) | FP11 to FP15 |
+| throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP15, `signoff` bench |
 | update file entries | 16 to 32 | 16 | |
-| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.500 ns from the lanes' key registers into the entries, bank forwards +0.376 ns and more | FP14, `make requirement9` |
-| update file's flops in one region | at most 15% of the core | 8.0% (908 flops over 553.4 x 604.8 um) | FP14, `make requirement9` |
-| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 71,733 synthesized (a pass of the size check), 84,472 placed | FP14, `signoff` size and placement |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | FP14, `signoff` coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the release bars, on the record renewed from FP14 | FP14 |
+| one-cycle search and merge, one-cycle bank forward (requirement 9) | slack >= 0 at the slow corner | +0.520 ns from the lanes' key registers into the entries, bank forwards +0.586 ns and more | FP15, `make requirement9` |
+| update file's flops in one region | at most 15% of the core | 8.1% (908 flops over 561.6 x 601.0 um) | FP15, `make requirement9` |
+| cells | the requirements' estimate of about 33,000 placed, corrected in the specification (Sizing) to about 72,000 synthesized and 83,000 placed; sign-off holds synthesized cells to 1.5 times its `cells` limit of 66,000 | 71,733 synthesized (a pass of the size check), 84,333 placed | FP15, `signoff` size and placement |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | FP15, `signoff` coverage |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the release bars, on the record renewed from FP15 | FP15 |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 repairs the register port's behaviour under a core reset.
-Record `runs/fp14_release_run.rst`.
+Release 1.3 repairs a reset-domain crossing that DR-22 added to the register
+bridge. Record `runs/fp15_release_run.rst`.
 
-- **The register acknowledge under a core reset (DR-22).** The bridge's
-  clk-side acknowledge was cleared by the core reset, but its `cfg_clk`
-  synchronizer and `cfg_ack` only by the configuration reset. When `rst_n`
-  fell in the last two `cfg_clk` cycles before `cfg_ack`, the acknowledge
-  already in the synchronizer reached the port during the reset, the master
-  ended the request, and the write, applied before the reset, was reset and
-  lost. `rst_n` now has a second `vox_reset_sync` on `cfg_clk`, which clears
-  the acknowledge synchronizer and `cfg_ack` with the configuration reset,
-  and a request still high is taken again after the clear. Both SDCs bound
-  `rst_n` to `cfg_clk` as they bound it to clk.
-- **A bench that sees it.** The bench's `core_reset` run sweeps `rst_n`
-  over the acknowledge of a write and of a read (24 points with 2 ns pulses
-  and four longer pulses, at three phases to clk) and checks that nothing is
-  acknowledged before the clear and that the access completes on the reset
-  values. Its register port monitor no longer allows an acknowledge for
-  66 ns after `rst_n` falls. On release 1.1's RTL the bench now fails
-  `core_reset` and `cfg_reset`.
-- **A new layout.** The flow is release 1.1's, run on twelve threads. The
-  stage that routed one net of release 1.1 again, `flow/reroute.tcl`, names
-  a net of that layout's netlist and is no longer run; it stays in the tree,
-  and the `Makefile` of 0fd5348 runs it. The ECO's scan port buffers left a
-  net named `scan_out[4]` beside the port of that name on this layout, which
-  the written netlist turned into a loop, so a stage after the second ECO
-  round, `flow/port_nets.tcl`, renames such nets.
-- **The interface specification** gives the register port's access time in
-  `cfg_clk` edges, the complete list of cycles with `geo_ready` low, and
-  what a core reset does to a request in flight, acknowledged or abandoned.
+- **The register request under a core reset (DR-23).** DR-22's reset
+  clears the bridge's acknowledge synchronizer between `cfg_clk` edges, but
+  the request register kept only the configuration reset. When `rst_n` fell
+  while a back-to-back request waited for the synchronized acknowledge to
+  fall, `request_start` rose at that instant. Near an edge the request could
+  then be set while the address, data and write holders took a mix of the
+  two requests, which the core applied after the clear as the master's
+  write. The request is now cleared by the same reset, so it is held low
+  whenever `request_start` can move between edges, and it is set with the
+  holders on the first edge after the release. An assertion in the bridge
+  fails when `request_start` moves in the second half of a `cfg_clk` cycle
+  while the request runs.
+- **A bench that sees it.** The `core_reset` run adds 63 resets under a
+  back-to-back write (`rst_n` falling 2 to 16 ns before each of the three
+  edges of the second request's wait, at three phases to clk) and checks
+  that the second write alone is applied, with its own address and data,
+  after the clear. On release 1.2's RTL the bridge's assertion fails
+  `core_reset`, first in its older sweep of a write's phases. Zero-delay
+  simulation loads the holders cleanly, so the data checks pass there.
+- **A new layout.** The flow is release 1.2's, run on twelve threads.
+  FP15 reached the GDS in 2 h 1 min (40 min of detailed routing). Global
+  routing read +0.14 ns of setup where FP14 read -0.42 ns, and the routed
+  database -0.494 ns at the start of the ECO, on the update file's
+  `entry_older[1]`, which the ECO's first resized gate took to -0.095 ns.
+  Sign-off reads +0.264 ns of setup at slow, where FP14 read +0.376 ns.
+  The stage that renames port-named nets renamed `scan_out[4]`'s net
+  again. `flow/reroute.tcl`, which routed one net of release 1.1's layout
+  again, stays in the tree outside the build, and the `Makefile` of
+  0fd5348 runs it.
 
-Open items of release 1.2:
+Open items of release 1.3:
 
 - the kit's extra DRC rules' parts extra0 and extra4 on this layout, which
   had not ended when this release landed, so the full deck has no verdict;
 - fill and density, which the chip must add and check on its merged GDS;
-- the repeat of the layout: FP14 is release 1.2's only build;
+- the repeat of the layout: FP15 is release 1.3's only build;
 - the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
   driver (the integration notes give the error with `sg13g2_buf_1`);
 - capture-mode test, test patterns and memory test access, which the block
   does not have;
-- the two mutant survivors below.
+- the two mutant survivors below;
+- bank 1's SRAM clock pin `A_CLK` at 0.153 ns of slew at slow on the
+  flow's extraction, over the 150 ps that the registers' clock pins are held
+  to (the SRAM's own limit is 0.595 ns, and `signoff` judges the register
+  pins);
+- the bridge's assertion sees only the second half of a `cfg_clk` cycle,
+  where the master's inputs are settled, so an asynchronous change of
+  `request_start` in the first half is not flagged.
 
-Bank 3's SRAM clock pins, an open item of release 1.1 at 0.161 ns of slew,
-reach 0.120 ns at most in FP14's layout.
+## Release 1.2
+
+Release 1.2 repaired the register port's behaviour under a core reset
+(DR-22): `rst_n` got a second `vox_reset_sync` on `cfg_clk`, which clears
+the acknowledge synchronizer and `cfg_ack` with the configuration reset, so
+an acknowledge crossing when `rst_n` fell no longer reached the port and
+lost the write. The bench's `core_reset` run sweeps `rst_n` over the
+acknowledge of a write and of a read. FP14 laid the block out again (record
+`runs/fp14_release_run.rst`), and a stage after the second ECO round,
+`flow/port_nets.tcl`, renames a net that the ECO's scan port buffers leave
+with a port's name, which the written netlist had turned into a loop. The
+stage that routed one net of release 1.1 again, `flow/reroute.tcl`, names a
+net of that layout's netlist and is no longer run; it stays in the tree, and
+the `Makefile` of 0fd5348 runs it. The interface specification gained the
+register port's access time, the cycles with `geo_ready` low and what a
+core reset does to a request in flight. Release 1.2 left open the kit's
+full DRC deck on its layout (extra0 and extra4 had not ended), fill and
+density, the repeat of its layout, the models' input driver, capture-mode
+test and memory test access, and the two mutant survivors. Bank 3's SRAM
+clock pins, an open item of release 1.1 at 0.161 ns of slew, reached
+0.120 ns at most in FP14's layout.
 
 ## Release 1.1
 
@@ -191,7 +221,11 @@ memory test access, and the two mutant survivors.
 
 ## Release history
 
-- **1.2** (this release; FP14 on 36ec10f and 230892f): the register
+- **1.3** (this release; FP15 on 4ee7a16 and 59f91b4): the register
+  request cleared with the acknowledge by the core reset (DR-23), with an
+  assertion on `request_start` and a bench that resets under back-to-back
+  writes, and a new layout with +0.264 ns of setup at sign-off.
+- **1.2** (FP14 on 36ec10f and 230892f): the register
   acknowledge cleared by the core reset (DR-22), a bench that sweeps core
   resets over the acknowledge, a new layout with +0.376 ns of setup at
   sign-off, and a stage that renames a net left with a port's name.
@@ -225,10 +259,14 @@ memory test access, and the two mutant survivors.
   exactly at the third `cfg_clk` edge after `cfg_rst_n` rises, as the
   interface specification (Resets) states, and catches the synchroniser's
   first stage never reset. The core reset case sweeps `rst_n` over the
-  acknowledge of a write and a read and fails on release 1.1's RTL. Its
-  check takes the clear as 512 cycles after `rst_n` rises, about four
-  cycles short of the block's own clear, and it runs at three phases of
-  `cfg_clk` to clk. The two survivors are:
+  acknowledge of a write and a read and fails on release 1.1's RTL. It
+  also resets under a back-to-back write (63 points over the wait of the
+  second request) and checks that the second write alone is applied, with
+  its own address and data. On release 1.2's RTL it fails through the
+  bridge's assertion on `request_start`, which sees only the second half of
+  a `cfg_clk` cycle. Its check takes the clear as 512 cycles after `rst_n`
+  rises, about four cycles short of the block's own clear, and it runs at
+  three phases of `cfg_clk` to clk. The two survivors are:
   - the update file's drain-select register (`fire`) never reset, which
     every reset of at least two clock edges reloads with zero;
   - the copy of DR-20 not following the write of row step y, the packet's
@@ -265,9 +303,9 @@ views-compare`), the whole `signoff` run (every check, both modes, every
 corner), beside it a second `signoff` run of the drc check alone without the
 release bars, and the project's own checks. `make signoff
 SIGNOFF_FLAGS=--release` runs `signoff` with the release bars. On twelve
-threads FP14 took 2 h 37 min to the GDS (1 h 9 min of it in detailed
-routing), about 18 minutes for the views and their comparison, 27 for the
-release run and about 15 for the own checks.
+threads FP15 took 2 h 1 min to the GDS (40 min of it in detailed routing)
+and FP14 2 h 37 min (1 h 9 min). FP15's views and their comparison then
+took 9 minutes, the release run 17 and the own checks 11.
 The drc run with the kit's extra rules took 99 minutes on release 1.0's
 layout and 108 on FP8's (FP8's machine routed the block in 42 minutes);
 on the machines of FP11 and FP13 its longest part, extra4, had not ended
@@ -288,7 +326,7 @@ This is why `make signoff` runs the drc check a second time without the
 release bars; no pending row stands for it, since no check fails.
 
 `runs/signoff.csv` holds the figures that sign-off's record check compares
-against, written by `signoff run ... --record`, since release 1.2 on FP14's
+against, written by `signoff run ... --record`, since release 1.3 on FP15's
 database.
 
 No item of `signoff/pending` is a fault of the `signoff` command itself.
@@ -332,6 +370,6 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make checks CHECK_ODB=... CHECK_STAGE=route` | the project's own checks on a database |
 | `make signoff` | the flow to GDS, the views and their comparison, the whole `signoff` run with a second drc run beside it, and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 
-`NUM_CORES` sets the thread count (8 by default; release 1.2 was built with
-12). `build/` is where every
+`NUM_CORES` sets the thread count (8 by default; releases 1.2 and 1.3 were
+built with 12). `build/` is where every
 tool writes. It may be a link to a larger disk.
