@@ -656,10 +656,9 @@ FP15's release run of ``signoff`` read setup +0.264 ns at the slow corner,
 hold +0.050 ns at worst (fast) and a clock pin slew of 79.1 ps at worst at
 the registers. It found no electrical miss, and DRC (the main rules of the
 kit's deck), LVS, antennas and routing were clean, and its second run, on
-the record renewed from FP15, gave SIGNOFF PASS. The run of the kit's extra
-DRC rules beside it had written no marker in seven of its nine parts, and
-extra0 and extra4 had not ended when the release landed (README, open
-items). ``signoff/pending`` is empty. What the chip must still
+the record renewed from FP15, gave SIGNOFF PASS. The run of the kit's full
+DRC deck beside it, with the main and the extra rules, passed (FP15,
+``signoff`` drc). ``signoff/pending`` is empty. What the chip must still
 allow for:
 
 - The models are exact only for an ``sg13g2_buf_4`` driving each input. On

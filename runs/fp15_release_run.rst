@@ -228,7 +228,17 @@ Full DRC deck
 
 The drc run with the main and the extra rules, which ``make signoff``
 starts beside the release run, began at 20:41. Its parts extra1 (20:56),
-extra2 (20:58), extra5 (21:06), extra3 (21:11), wells (21:14), front (21:18)
-and back (21:20) wrote no marker (counted in the ``.lyrdb`` files). extra0
-and extra4 were still running at 21:21, so the full deck has no verdict on
-this layout.
+extra2 (20:58), extra5 (21:06), extra3 (21:11), wells (21:14), front (21:18),
+back (21:20), extra0 (22:06) and extra4 (22:34) wrote no marker (counted in
+the ``.lyrdb`` files), and the check passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7028 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Its deck item reads "ran 862 KLayout rules". extra4 took 6,771 s and extra0
+5,110 s. ``make signoff`` then ended with exit status 2, because its release
+run of ``signoff`` had failed the record check (above). The repeated release
+run is the one that signs the release off.

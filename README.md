@@ -33,9 +33,8 @@ record was written again from FP15 (`signoff run ... --record`), and the
 release run of `signoff` on FP15's build in the same clone at e9c1ebf, run
 again on its own, gave **SIGNOFF PASS** with 29 passed (the lock check is not applicable in a
 clone with no locked copy beside it). The project's own checks passed. The
-drc run with the kit's extra rules had written no marker in seven of its
-nine parts (front, back, wells, extra1, extra2, extra3, extra5) by 21:20,
-with extra0 and extra4 still running. The record is
+drc run with the kit's main and extra rules (862), which `make signoff` runs
+beside the release run, passed on FP15's layout in 7,028 s. The record is
 `runs/fp15_release_run.rst`. `signoff/pending` is empty.
 
 RTL freeze is declared at commit af38dc9. From that commit on, an RTL change
@@ -67,7 +66,7 @@ The table gives release 1.3's figures, from FP15.
 | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | layers | signals Metal2 to Metal5, Metal1 rails, TopMetal1 straps and Metal5 straps over the SRAMs | FP15, `signoff` routing |
 | static IR drop within 3% per rail | 3% | 1.75 mV (0.15%) at worst, fed along the 32 TopMetal1 pin straps of each rail as the chip's TopMetal2 grid would feed them; the flow's own analysis with the kit's resistances and the vectorless power read 2.38% on FP2 (record I1) | FP15, `signoff` ir |
 | power | | 66.6 mW at the typical corner on the workload | FP15, `signoff` power |
-| routing, DRC, LVS, antennas | clean | clean with the kit's main rules; the extra rules: seven of nine parts with no marker, extra0 and extra4 not ended (open items). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP15, `signoff` routing, antenna, lvs and drc |
+| routing, DRC, LVS, antennas | clean | clean with the kit's full deck, main and extra rules (862). Density was not checked: the block has no metal fill, and fill and density are left to the chip | FP15, `signoff` routing, antenna, lvs and drc |
 | Liberty models | no port read better than flat timing | `make views-compare` at slow, typical and fast: worst 12 ps optimistic, 11 ps pessimistic (tolerance 20 ps and 0.1 ns), for the SDC's `sg13g2_buf_4` input driver | FP15, `make views-compare` |
 | a build that repeats | same layout from the same commit | not shown for release 1.3: FP15 is its only build at twelve threads. Release 1.1's builds repeated byte for byte at eight threads (FP11, FP12, FP13) | FP11 to FP15 |
 | throughput on the flight-line workload | at least 1.6 a cycle | 1.9917 detections a cycle | FP15, `signoff` bench |
@@ -111,12 +110,11 @@ bridge. Record `runs/fp15_release_run.rst`.
   The stage that renames port-named nets renamed `scan_out[4]`'s net
   again. `flow/reroute.tcl`, which routed one net of release 1.1's layout
   again, stays in the tree outside the build, and the `Makefile` of
-  0fd5348 runs it.
+  0fd5348 runs it. The kit's full DRC deck, main and extra rules, passed on
+  this layout.
 
 Open items of release 1.3:
 
-- the kit's extra DRC rules' parts extra0 and extra4 on this layout, which
-  had not ended when this release landed, so the full deck has no verdict;
 - fill and density, which the chip must add and check on its merged GDS;
 - the repeat of the layout: FP15 is release 1.3's only build;
 - the Liberty models are exact only for the SDC's `sg13g2_buf_4` input
@@ -224,7 +222,8 @@ memory test access, and the two mutant survivors.
 - **1.3** (this release; FP15 on 4ee7a16 and 59f91b4): the register
   request cleared with the acknowledge by the core reset (DR-23), with an
   assertion on `request_start` and a bench that resets under back-to-back
-  writes, and a new layout with +0.264 ns of setup at sign-off.
+  writes, and a new layout with +0.264 ns of setup at sign-off that passed
+  the kit's full DRC deck.
 - **1.2** (FP14 on 36ec10f and 230892f): the register
   acknowledge cleared by the core reset (DR-22), a bench that sweeps core
   resets over the acknowledge, a new layout with +0.376 ns of setup at
@@ -309,8 +308,9 @@ took 9 minutes, the release run 17 and the own checks 11.
 The drc run with the kit's extra rules took 99 minutes on release 1.0's
 layout and 108 on FP8's (FP8's machine routed the block in 42 minutes);
 on the machines of FP11 and FP13 its longest part, extra4, had not ended
-after 2 h 45 min and 1 h 48 min (`runs/fp13_release_drc.rst`), so it sets
-the length of `make signoff`. No density check is made.
+after 2 h 45 min and 1 h 48 min (`runs/fp13_release_drc.rst`), and on
+FP15's it took 1 h 53 min of the run's 1 h 57 min, so it sets the length of
+`make signoff`. No density check is made.
 
 The views are written to `build/views/` and are not committed: GDS, LEF,
 the scan-inserted netlist, SPEF (nominal and at the slow and fast corners'
